@@ -6,7 +6,7 @@
 
 LEVELS  := swz_part lomond_swz
 LEVEL   ?=
-THREADS ?= 4
+THREADS ?= 8
 
 export FLOW_HOME  ?= /opt/orfs/flow
 export FLOW_DIR   := flow
@@ -138,9 +138,13 @@ abstract: place
 	  sh -c 'for corner in ss ff tt; do \
 	    CORNER=$$corner $(OPENROAD) flow/common/abstract.tcl || exit 1; done'
 
-# The block's own constraints, not the level's that asks for it
+# The block's own constraints, not the level's that asks for it. The top
+# reads the routed partition's views. CI stops the partition at placement and
+# sets BLOCK_STAGE=abstract, so its top synthesis reads placed views.
+BLOCK_STAGE ?= views
+
 block-%:
-	@$(MAKE) --no-print-directory abstract LEVEL=$* SDC=flow/sdc/$*_func.sdc
+	@$(MAKE) --no-print-directory $(BLOCK_STAGE) LEVEL=$* SDC=flow/sdc/$*_func.sdc
 
 endif
 

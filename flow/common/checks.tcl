@@ -19,6 +19,10 @@ proc cell_counts {} {
       dict set area macros [expr {[dict get $area macros] + $size}]
       continue
     }
+    # Filler and decap cells count in neither the cells nor their area.
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* $name] || [string match DECAP* $name]} {
+      continue
+    }
     dict set area cells [expr {[dict get $area cells] + $size}]
     if {$name eq $::tap_cell} {
       dict incr counts taps

@@ -29,6 +29,13 @@ global_placement \
   -pad_left 1 \
   -pad_right 1
 
+# The global placer counts every placement blockage into the fixed area of
+# each fence region, wherever it lies, so a level adds its blockages here,
+# for the legalizer and every later stage.
+if {[llength [info procs after_global_placement]]} {
+  after_global_placement
+}
+
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------

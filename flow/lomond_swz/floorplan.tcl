@@ -20,7 +20,8 @@ set part_count  [dict size [instances_of $part_master]]
 set margin_y   [expr {2 * $row_height}]
 set stack_top  [expr {[band_above $margin_y] + ($part_count - 1) * [partition_pitch $part_height] + $part_height}]
 set fill       [[ord::get_db] findMaster $fill_master]
-set fill_top   [expr {[band_above [expr {$stack_top + $halo}]] + [um [$fill getHeight]] + $halo}]
+set fill_top   [expr {[band_above [expr {$stack_top + $halo}]] + $cap_bands_below * $band_step + \
+  [um [$fill getHeight]] + $halo + $cap_bands_above * $band_step}]
 set core_top   [expr {$margin_y + ceil(($fill_top - $margin_y) / $row_height - 1e-6) * $row_height}]
 
 set die_height [expr {$core_top + $margin_y}]

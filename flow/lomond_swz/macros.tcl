@@ -65,6 +65,7 @@ dict for {index inst} $parts {
   utl::info FLW 112 [format "Partition %d at (%.3f, %.3f) to (%.3f, %.3f)" $index \
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
+
 set north_part [[dict get $parts 0] getBBox]
 
 # -----------------------------------------------------------------------------
@@ -93,7 +94,7 @@ dict for {index inst} [instances_of $store_master] {
 # spine's north end open between the store and the partition for the 512
 # read data wires that turn south there.
 set fill_channel   [dbu [expr {12 * $column_step}]]
-set y [dbu [band_above [um [expr {[$north_part yMax] + $halo_y}]]]]
+set y [dbu [expr {[band_above [um [expr {[$north_part yMax] + $halo_y}]]] + $cap_bands_below * $band_step}]]
 set x [expr {[$north_part xMin] + $fill_channel}]
 
 dict for {index inst} [instances_of $fill_master] {

@@ -23,6 +23,13 @@ set strip_width    [expr {10 * $column_step}]
 set margin_x       [expr {2 * $column_step}]
 set halo           1.08
 
+# The cap holds the fill buffer's macros in one row, its input registers in
+# the bands above them and its line registers in the bands below. With the
+# cap only as tall as the macros, the registers spilled into the channel
+# under partition 0 and no hold buffer found a site there.
+set cap_bands_above 2
+set cap_bands_below 2
+
 # Channels between partitions are rounded up from 10 um to whole bands, and
 # 12 um is the limit.
 set channel_target 10.0

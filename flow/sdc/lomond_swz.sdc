@@ -10,6 +10,9 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold   8 [get_clocks {clk pclk}]
 
+# Clock-path slew limit, 8% of the core period
+set_max_transition -clock_path 80 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

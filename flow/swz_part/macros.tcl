@@ -29,18 +29,59 @@ set m4_grid   [$block findTrackGrid $m4]
 set m4_origin [lindex [$m4_grid getGridPatternY 0] 0]
 set m4_step   [lindex [$m4_grid getGridPatternY 0] 2]
 
+set m5        [[$db getTech] findLayer M5]
+set m5_grid   [$block findTrackGrid $m5]
+set m5_origin [lindex [$m5_grid getGridPatternX 0] 0]
+set m5_step   [lindex [$m5_grid getGridPatternX 0] 2]
+
 set site_step [expr {round($site_width * $dbu)}]
 set row_step  [expr {round($row_height * $dbu)}]
 
 set bank_width  [[$db findMaster $bank_master] getWidth]
 set bank_height [[$db findMaster $bank_master] getHeight]
 
-# Column origins, west to east
-set column_x [list \
-  [expr {[$core xMin] + round($west_channel * $dbu)}]]
-lappend column_x [expr {[lindex $column_x 0] + $bank_width}]
-lappend column_x [expr {[lindex $column_x 1] + $bank_width + round($middle_channel * $dbu)}]
-lappend column_x [expr {[lindex $column_x 2] + $bank_width}]
+# -----------------------------------------------------------------------------
+# Columns
+# -----------------------------------------------------------------------------
+# Each column steps east by sites until an M5 track crosses the outer half
+# of its banks' pins. Every eighth pin ends 24 nm short of a supply bar
+# inside the macro, exactly the M4 spacing. The router enters a pin where an
+# M5 track crosses it, and its wire reaches 12 nm past that point, so a
+# track on the inner half put the wire's end 11 to 13 nm from the bar.
+proc aligned_x {inst orient x mirror} {
+  global m5_origin m5_step site_step
+  $inst setOrient $orient
+  set pin [$inst findITerm rdata_out\[0\]]
+  for {set tries 0} {$tries < 8} {incr tries} {
+    $inst setLocation $x 0
+    set box    [$pin getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set track  [expr {$m5_origin + (([$box xMin] - $m5_origin + $m5_step - 1) / $m5_step) * $m5_step}]
+    if {$track <= [$box xMax] && ($mirror ? $track >= $centre : $track <= $centre)} {
+      return $x
+    }
+    set x [expr {$x + $site_step}]
+  }
+  utl::error FLW 24 "No site puts an M5 track on the outer half of the pins of [$inst getName]"
+}
+
+set probe ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set probe $inst
+    break
+  }
+}
+
+set column_x {}
+set x [expr {[$core xMin] + round($west_channel * $dbu)}]
+foreach column {0 1 2 3} {
+  set mirror [expr {$column % 2}]
+  set x [expr {[$core xMin] + (($x - [$core xMin] + $site_step - 1) / $site_step) * $site_step}]
+  set x [aligned_x $probe [lindex {R0 MY} $mirror] $x $mirror]
+  lappend column_x $x
+  set x [expr {$x + $bank_width + ($column == 1 ? round($middle_channel * $dbu) : 0)}]
+}
 
 # -----------------------------------------------------------------------------
 # Place the banks
@@ -61,7 +102,7 @@ foreach inst [$block getInsts] {
   set mirror [expr {$column % 2}]
 
   set orient [lindex {{MX R180} {R0 MY}} $north $mirror]
-  set x [expr {[$core xMin] + (([lindex $column_x $column] - [$core xMin] + $site_step - 1) / $site_step) * $site_step}]
+  set x [lindex $column_x $column]
   if {$north} {
     set y [expr {[$core yMin] + (([$core yMax] - $bank_height - [$core yMin]) / $row_step) * $row_step}]
     set step [expr {-$row_step}]

@@ -52,6 +52,11 @@ foreach block $block_names {
 read_slang --ignore-assertions --top $top {*}$::env(RTL)
 
 hierarchy -check -top $top
+
+# Each partition's reset register stays beside its own partition. Flattened,
+# the four are equal and would merge into one that drives all four.
+yosys proc
+yosys setattr -set keep 1 swz_dispatch/w:part_rst_n %ci1 {swz_dispatch/t:$*dff*} %i
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc
 
