@@ -88,15 +88,17 @@ proc after_clock_tree {} {
 # -----------------------------------------------------------------------------
 # Latency trim
 # -----------------------------------------------------------------------------
-# The builder left the top's registers in two bands, 40 ps apart, since the
-# latency balancer cannot shorten the branches that round the partitions.
-# Each clock gate, and each leaf buffer outside a gate, whose registers
-# arrive early at SS gets a chain of trim buffers at its clock input, so
-# that its registers meet the latest band. A trim BUFx4 with its wire added
-# about 40 ps at SS in the first trial, not the 18 ps of the cell alone.
+# The top's registers must meet the partitions' own registers, which the
+# clock reaches at the partition pin plus the insertion delay of the
+# partition's view. The builder balances them coarsely: in the first trial
+# the partitions' registers came 70 to 130 ps before the top's mean, and
+# the branches that round the partitions came out early too. So each root
+# clock gate, and each clock gate or leaf buffer of the top whose registers
+# arrive early at SS, gets a chain of trim buffers at its clock input, up to
+# the mean of the top's registers. A trim BUFx4 with its wire added about
+# 40 ps at SS in the first trial, not the 18 ps of the cell alone.
 set trim_buffer  BUFx4_ASAP7_75t_L
 set trim_step    40
-set trim_percent 90
 
 proc sta_pin_name {iterm} {
   return [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
@@ -144,6 +146,42 @@ proc insert_trim {iterm count index} {
   }
 }
 
+# Arrival at SS of each partition's registers, in ps, by its root clock
+# gate's clock pin: the partition pin's arrival plus the midpoint of the
+# view's clock tree paths
+proc partition_arrivals {} {
+  set found {}
+  foreach block $::block_names {
+    set view [open $::env(BUILD_ROOT)/$block/${block}_ss.lib]
+    set text [read $view]
+    close $view
+    set paths {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+      if {![regexp $pattern $text -> value]} {
+        utl::error FLW 78 "No $type in the SS view of $block"
+      }
+      lappend paths $value
+    }
+    set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $block} {
+        continue
+      }
+      set gate ""
+      foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
+      set pin [get_pins "[$inst getName]/clk"]
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk ss]
+      lappend found [list [$gate findITerm CLK] [expr {$arrival * 1e12 + $insertion}]]
+    }
+  }
+  return $found
+}
+
 proc trim_latencies {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -182,7 +220,6 @@ proc trim_latencies {} {
     }
   }
 
-  set means {}
   set trims {}
   foreach group $groups {
     lassign $group iterm registers
@@ -194,12 +231,11 @@ proc trim_latencies {} {
     }
     if {[llength $values]} {
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      lappend means $mean
       lappend trims [list $iterm $mean]
     }
   }
-  set means  [lsort -real $means]
-  set target [lindex $means [expr {int([llength $means] * $::trim_percent / 100)}]]
+  set target [expr {[dict get $means ss] * 1e12}]
+  lappend trims {*}[partition_arrivals]
 
   set index 0
   set added 0

@@ -66,6 +66,35 @@ dict for {index inst} $parts {
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+# Channels between partitions carry only wires, so their rows are cut away
+# before the taps go in. Cells that the placer put there hung the clock tree
+# 150 um out from the spine, and a placement blockage there counts into the
+# fixed area of every fence region in global placement.
+set ordered [dict values $parts]
+set west [[lindex $ordered 0] getBBox]
+foreach upper [lrange $ordered 0 end-1] lower [lrange $ordered 1 end] {
+  set bottom [[$lower getBBox] yMax]
+  set top    [[$upper getBBox] yMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMax] > $top} {
+      continue
+    }
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set name   [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set step   [$row getSpacing]
+    set east_x [expr {$origin_x + (([$west xMax] - $origin_x + $step - 1) / $step) * $step}]
+    set sites  [$row getSiteCount]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_spine $site $origin_x $origin_y $orient HORIZONTAL \
+      [expr {([$west xMin] - $origin_x) / $step}] $step
+    odb::dbRow_create $block ${name}_strip $site $east_x $origin_y $orient HORIZONTAL \
+      [expr {$sites - ($east_x - $origin_x) / $step}] $step
+  }
+}
+
 set north_part [[dict get $parts 0] getBBox]
 
 # -----------------------------------------------------------------------------

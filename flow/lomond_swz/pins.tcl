@@ -149,23 +149,27 @@ dict for {index inst} $parts {
   lappend scan_low [expr {[tcl::mathfunc::min {*}[dict values $levels]] - $shift}]
 }
 
-# The clock enters level with the channel under partition 0, nearest the
-# middle of its sinks, which crowd at the north: the cap's registers and
-# macros, the store and the north partition's interface group.
+# The clock enters level with the middle channel. The tree builder puts its
+# root at the centre of the sinks' bounding box, which spans the die, and an
+# entry level with the channel under partition 0 cost 130 ps of wire
+# buffers on the way down to the root.
+set middle [expr {[dict size $parts] / 2}]
+set upper [[dict get $parts [expr {$middle - 1}]] getBBox]
+set lower [[dict get $parts $middle] getBBox]
+set clocks {clk rst_n test_mode scan_en}
+column $clocks [expr {([$upper yMin] + [$lower yMax]) / 2}]
+
+# APB, its clock and reset and the pclk chain stand level with the channel
+# under partition 0, beside the APB slave and the store that it reaches.
 set upper [[dict get $parts 0] getBBox]
 set lower [[dict get $parts 1] getBBox]
 set channel_y [expr {([$upper yMin] + [$lower yMax]) / 2}]
-set clocks {clk rst_n test_mode scan_en}
-column $clocks $channel_y
-
-# APB, its clock and reset and the pclk chain stand above the clock, beside
-# the APB slave and the store that it reaches.
 set scan_top [expr {[llength [bus scan_in]] - 1}]
 set apb [concat \
   pclk preset_n "scan_in\[$scan_top\]" "scan_out\[$scan_top\]" \
   apb_psel apb_penable apb_pwrite [bus apb_paddr] [bus apb_pwdata] \
   apb_pready apb_pslverr [bus apb_prdata]]
-set apb_bottom [expr {$channel_y + ([llength $clocks] + 1) * $group_pitch / 2}]
+set apb_bottom [expr {$channel_y - $group_pitch / 2}]
 column $apb [expr {$apb_bottom + ([llength $apb] - 1) * $group_pitch / 2}]
 
 # The top's own clk chains, one below each partition's scan ports from the

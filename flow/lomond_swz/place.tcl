@@ -11,23 +11,6 @@ set block [ord::get_db_block]
 set place_density 0.60
 
 # -----------------------------------------------------------------------------
-# Channels
-# -----------------------------------------------------------------------------
-# Channels between partitions carry only wires. Cells that the placer put
-# there hung the clock tree 150 um out from the spine, so the legalizer moves
-# them to the spine and the cap.
-proc after_global_placement {} {
-  set ordered [dict values [instances_of $::part_master]]
-  foreach upper [lrange $ordered 0 end-1] lower [lrange $ordered 1 end] {
-    set upper_box [$upper getBBox]
-    set lower_box [$lower getBBox]
-    create_blockage -region [list \
-      [um [$upper_box xMin]] [um [$lower_box yMax]] \
-      [um [$upper_box xMax]] [um [$upper_box yMin]]]
-  }
-}
-
-# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 # The partitions' chains pass straight through. Of the top's own chain
