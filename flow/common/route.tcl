@@ -24,6 +24,62 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 # -----------------------------------------------------------------------------
+# Macro edges
+# -----------------------------------------------------------------------------
+# The kit macros keep their M4 obstruction 0.1 um inside their edge, and
+# their M4 pins stand in that strip beside the ends of the M4 supply bars.
+# The router ran M5 wires along a macro's pin edge, over the strip, and
+# dropped vias from them into it, against the obstruction and the bars. M5
+# is blocked over the strip on the pin side while the router runs, so that
+# every pin is reached on M4 from outside the macro.
+set edge_blockages {}
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $macro_names} {
+    continue
+  }
+  set inner {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $m4} {
+      set inner [list [$box xMin] [$box xMax]]
+    }
+  }
+  if {![llength $inner]} {
+    continue
+  }
+  lassign $inner left right
+  set strips {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m4} {
+          continue
+        }
+        if {[$box xMax] <= $left} {
+          dict set strips west [list 0 $left]
+        } elseif {[$box xMin] >= $right} {
+          dict set strips east [list $right [$master getWidth]]
+        }
+      }
+    }
+  }
+
+  # Strips in the macro's own frame, then placed by its orientation
+  set bbox  [$inst getBBox]
+  set width [$master getWidth]
+  foreach {side strip} $strips {
+    lassign $strip low high
+    if {[$inst getOrient] in {MY R180}} {
+      lassign [list [expr {$width - $high}] [expr {$width - $low}]] low high
+    }
+    lappend edge_blockages [odb::dbObstruction_create [ord::get_db_block] $m5 \
+      [expr {[$bbox xMin] + $low}] [$bbox yMin] [expr {[$bbox xMin] + $high}] [$bbox yMax]]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 tee -variable global_log [list global_route \
@@ -106,6 +162,10 @@ for {set round 0} {[llength $nets] && $round < 2} {incr round} {
     continue
   }
   set nets [marker_nets $drc_report]
+}
+
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
 }
 
 set antennas [check_antennas -report_file $level_dir/reports/antenna.rpt]
