@@ -37,10 +37,12 @@ module swz_fill_buffer (
     end
   end
 
+  // The data register loads in every cycle and is read only where
+  // input_valid marks an accepted line. An enable here became a clock gate
+  // whose enable came from fill_valid through the port budget, and the gate's
+  // early clock left that path 35 ps short at SS after the top's tree.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      input_data <= fill_data;
-    end
+    input_data <= fill_data;
   end
 
   // ---------------------------------------------------------------------------

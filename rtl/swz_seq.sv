@@ -66,11 +66,12 @@ module swz_seq (
     end
   end
 
+  // Type and fields load in every cycle and are read only where
+  // command_valid marks an accepted command, so no clock gate's enable
+  // hangs on cmd_valid, which arrives late from the port budget.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      command_type   <= cmd_data[63:62];
-      command_fields <= cmd_data[20:0];
-    end
+    command_type   <= cmd_data[63:62];
+    command_fields <= cmd_data[20:0];
   end
 
   assign is_permute  = command_valid & (command_type == CMD_PERMUTE);
