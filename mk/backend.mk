@@ -1,19 +1,19 @@
 # -----------------------------------------------------------------------------
 # backend.mk : clock tree, routing, GDS and hand-off views
 # -----------------------------------------------------------------------------
-# make final LEVEL=swz_part   tree, route, fill, final views and GDS
+# make final LEVEL=swz_part   tree, route, ECO, fill, final views and GDS
 # make views LEVEL=swz_part   LEF, Liberty, GDS, netlist, SPEF and SDC
 # make final                  every level, each with its views before the
 #                             level above reads them
 # make clockslew              clock pin slew on every final layout
 
-BACKEND_STAGES := cts route final views
+BACKEND_STAGES := cts route eco final views
 
 .PHONY: $(BACKEND_STAGES) clockslew
 
 ifeq ($(LEVEL),)
 
-cts route clockslew:
+cts route eco clockslew:
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory $@ LEVEL=$$level || exit 1; \
 	done
@@ -44,8 +44,8 @@ cts: place
 # route in an offscreen GUI session.
 route: cts
 	@$(STAGE) route $(OUT)/8_route.odb \
-	  "flow/common/route.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) $(SDC_FILES) \
-	   $(OUT)/7_cts.odb $(BLOCK_VIEWS)" \
+	  "flow/common/route.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
+	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/7_cts.odb $(BLOCK_VIEWS)" \
 	  $(OPENROAD) flow/common/route.tcl
 	@$(STAGE) congestion $(OUT)/congestion_map.txt \
 	  "flow/common/backend_congestion.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
@@ -53,10 +53,19 @@ route: cts
 	  env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) \
 	    flow/common/backend_congestion.tcl
 
+# Setup and hold repair on the extracted parasitics of the routed nets,
+# with the changed nets routed again.
+eco: route
+	@$(STAGE) eco $(OUT)/8_eco.odb \
+	  "flow/common/eco.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
+	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/8_route.odb \
+	   $(OUT)/8_route.spef $(BLOCK_VIEWS)" \
+	  $(OPENROAD) flow/common/eco.tcl
+
 # The kit's SRAM models have no layout, so their cells stay empty.
-final: route
+final: eco
 	@$(STAGE) final $(OUT)/final.odb \
-	  "flow/common/finish.tcl $(BACKEND_TCL) $(SDC_FILES) $(OUT)/8_route.odb \
+	  "flow/common/finish.tcl $(BACKEND_TCL) $(SDC_FILES) $(OUT)/8_eco.odb \
 	   $(BLOCK_VIEWS)" \
 	  $(OPENROAD) flow/common/finish.tcl
 	@$(STAGE) gds $(OUT)/final.gds \

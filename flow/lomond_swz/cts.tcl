@@ -28,8 +28,10 @@ set setup_margin 0
 set hold_margin  10
 
 # Clock wires longer than this get a buffer once the tree is built. The
-# builder routes round the partitions and left spans of up to 150 um.
-set clock_wire_limit 50
+# builder routes round the partitions and left spans of up to 150 um. At a
+# 50 um limit the worst clock slew in the top's trial tree was 84.1 ps at SS,
+# at a wire buffer driving its full span, over the 80 ps clock-path limit.
+set clock_wire_limit 40
 
 # -----------------------------------------------------------------------------
 # Partition clock pins
