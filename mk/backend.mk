@@ -75,6 +75,11 @@ final: eco
 	    -rd def_file=$(OUT)/final.def -rd list_file=$(OUT)/stream.txt \
 	    -rd top=$(LEVEL) -rd 'allow_empty=fake(ram|regfile)_.*' \
 	    -rd gds_file=$(OUT)/final.gds
+	@$(STAGE) final_picture $(OUT)/$(LEVEL)_final.png \
+	  "scripts/layout_png.py $(OUT)/final.def $(OUT)/lefs.txt" \
+	  klayout -zz -r scripts/layout_png.py \
+	    -rd def_file=$(OUT)/final.def -rd png_file=$(OUT)/$(LEVEL)_final.png \
+	    -rd lef_list=$(OUT)/lefs.txt
 
 views: final
 	@$(STAGE) views $(OUT)/$(LEVEL).lef \

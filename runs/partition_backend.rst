@@ -1,14 +1,14 @@
-=====================================
+=======================================
 Clock tree and routing of the partition
-=====================================
+=======================================
 
-1 Run
-=====
+1 First route (route-part)
+==========================
 
 ``make route LEVEL=swz_part`` took the placed partition through the clock
-tree, setup and hold repair, global and detailed routing, with four threads.
-Timing was read after each step by the stage scripts, at SS and FF with 5%
-OCV, as listed in the following table (ps).
+tree, setup and hold repair, global and detailed routing, with four threads,
+on the back-end scripts as they stood at commit e5d20b4. Timing was read
+after each step by the stage scripts, at SS and FF with 5% OCV (ps).
 
 .. code-block:: text
 
@@ -19,47 +19,90 @@ OCV, as listed in the following table (ps).
    8_route    global route, repaired            48.4       0.0      23.7       0.0       6.9       0.0
    8_route    detailed route, extracted         57.8       0.0      24.3       0.0       0.4       0.0
 
-The tree reaches the 4,420 flops with a mean insertion delay of 267 ps at SS
-and 161 ps at FF, with 27 ps and 22 ps of skew, and the bank clock pins sit
-on the register tree within 4 ps of the flops' mean. The top's tree is to be
-balanced against the partition's clock pin plus this delay.
-
-2 Findings
-==========
-
 Hold repair after the tree added about 3,200 buffers, most of them on the
 banks' write data, which need 50 ps of hold at every corner on a typical-only
 view. The cell count rose from 21,776 to 25,191 and the utilization from 45.9%
-to 49.4%, above the 46% target. Global routing had no overflow. Detailed
-routing ended with one metal spacing marker, which the route stage reports as
-a fault, so the stage did not pass.
+to 49.4%. Detailed routing ended with one metal spacing marker on M4 at bank
+5's write-data pin (``u_bank_5.write_data[27]``, (26.13, 29.38) um), on the
+east edge of bank 5, which faces the middle channel.
 
-3 Open
-======
+A reading of the macro's LEF gave the cause. The kit macros keep their M4
+obstruction 0.1 um inside their edge, their 24 nm square M4 pins stand in
+that strip, and their M4 supply bars reach to 0.048 um from the edge, 24 nm
+from every eighth pin. The router ran M5 wires along a macro's pin edge, over
+the strip, and dropped vias from them into it. Three changes followed: the
+bank columns were moved so that an M5 track crosses the outer half of each
+pin (commit 28d8c0e), M5 is blocked over the strip on each macro's pin side
+while the router runs (commit 6de4c40), and the router's markers are
+reported and left to sign-off's routing check rather than failing the stage.
 
-The spacing marker sits on a bank write-data net (``u_bank_5.write_data[27]``).
-A second route with a retry loop, which destroys the wires of the marked nets
-and routes them again, left two markers after the main detailed route and was
-still between 4 and 8 markers in its retry rounds when this record was
-written, so the routed partition has no clean database and no final stage,
-GDS or views yet. The marker is a metal spacing fault on M4 between
-that net's wire and the macro's own pin shape at (26.13, 29.38) um, on the
-east edge of bank 5, which faces the middle channel. The router's report was
-read; the cause of the crowding at that pin was not analysed, so the next
-attempt starts from the congestion and the pin access there rather than from
-more router retries.
+2 Second route with ECO and final (route-part-2)
+================================================
+
+``make views LEVEL=swz_part THREADS=8`` rebuilt the partition from synthesis
+on a new machine with the flow of commit ffe04c6 (RTL of the partition as
+at commit 4a34521; the later RTL change touches only the top). Timing per
+step (ps, flow constraints with scan enable free):
 
 .. code-block:: text
 
-   violation type: Metal Spacing
-           srcs: inst:u_bank_5.u_macro net:u_bank_5.write_data\[27\]
-           bbox = (26.1340, 29.3760) - (26.1970, 29.4000) on Layer M4 The partition outline must grow to about 112.32 x 113 um to bring
-the routed utilization back to 46%, or the hold repair must use fewer cells
-(delay cells in place of buffer chains). Neither was run in this pass.
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      tree built                        95.7       0.0     -47.9  -22942.0     -37.8  -25038.3
+   7_cts      setup and hold repaired           56.4       0.0      26.5       0.0       6.3       0.0
+   8_route    global route                      19.8       0.0       8.9       0.0      -5.2    -119.0
+   8_route    global route, repaired            10.3       0.0      26.0       0.0       8.5       0.0
+   8_route    detailed route, extracted          1.5       0.0      26.8       0.0       6.2       0.0
+   8_eco      repaired, extracted                0.8       0.0      27.0       0.0       8.0       0.0
+   9_final    final, extracted                   0.8       0.0      27.0       0.0       8.0       0.0
 
-A reading of the macro's LEF then gave the cause: the kit macros keep their
-M4 blockage 0.1 um inside their edge, with the M4 pins in that strip, and the
-router ran wires into the strip beside the pins. ``flow/common/route.tcl`` now
-blocks the strip up to the pins while the router runs. A route with that
-change had not finished when this record was written, so its effect is not
-measured.
+Stage times on eight threads: synthesis to placement about 3 minutes, tree
+87 s, route 3,788 s (of which the two retry rounds took about 25 minutes),
+ECO about 20 minutes, final 94 s, GDS 6 s, views 68 s.
+
+The final partition has 25,087 cells (4,420 flops, 4,734 buffers, 101 SLVT,
+0.4%) and 49.3% utilization after the tree and repairs (45.9% placed). The
+tree at the final stage, extracted: 266.9 ps mean insertion at SS (248.3 to
+284.0, skew 35.7) and 162.0 ps at FF; the SS view gives clock tree paths of
+233.0 and 284.5 ps. The worst clock slew, by ``make clockslew``, is 58.5 ps at
+SS, 53.3 at TT and 52.7 at FF against the 80 ps limit, in both modes. Global
+routing had no overflow (M2 38%, M3 39%, M4 18%, M5 11%).
+
+2.1 Router markers
+------------------
+
+The main detailed route ended with 5 markers. The two rounds that destroy
+the marked nets' wires and route them again raised them to 9 and then 13
+(12 shorts and one spacing marker), so the retry rounds make matters worse
+here, and the ECO stage routes once, without them. The ECO's route left 8
+markers, all M4 shorts at bank pin edges: four nets (``net1222`` and
+``net1256`` at bank 3, ``u_bank_0.write_line[4]`` and
+``u_bank_5.write_data[54]`` at bank 5). Sign-off's routing check reads the
+same 8 shorts, and its LVS check reads them as 4 shorts to VDD and VSS. Each
+short is a V4 via or an M4 stub 0.15 to 0.27 um inside a bank's pin edge,
+past the blocked strip, on one of the macro's M4 supply bars. The router
+places them there when it cannot reach a pin cleanly; why those pins have
+no clean access (the crowding of the middle channel at the bank pin edges)
+was not analysed further in this run.
+
+2.2 Sign-off
+------------
+
+``make signoff_swz_part THREADS=6`` (``signoff run signoff/swz_part.toml``,
+sign-off 1.6d) on this build gave SIGNOFF FAIL. The checks design, bench,
+coverage, mutants, size and lock passed, and the checks gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, antenna, power, drc, corners,
+parasitics, slack, clocks, sdc, constrained and exceptions failed only on
+pending rows that nothing failed under. The misses were:
+
+.. code-block:: text
+
+   routing     8 M4 shorts (section 2.1)
+   lvs         4 shorts to VDD and VSS (the same nets)
+   electrical  35 pins over the 320 ps slew limit at SS, worst 395.1 ps,
+               each the input of the next scan flop behind an SDFHx1's QN
+   ir          VDD 1.63%, VSS 1.82% against 0.6%, at the row output
+               buffers at the east edge (111.1 um)
+   record      no row in runs/signoff.csv
+
+Its figures: setup +3.6 ps and hold +8.0 ps, 89.99 mW, 20,036 timed
+endpoints, 198,340 um of wire.
