@@ -10,10 +10,14 @@
 # The router ran M5 wires along a macro's pin edge, over the strip, and
 # dropped vias from them into it, against the obstruction and the bars. M5
 # is blocked over the strip on the pin side while the router runs, so that
-# every pin is reached on M4 from outside the macro. Returns the blockages,
+# every pin is reached on M4 from outside the macro. The blockage reaches
+# 0.3 um past the strip into the macro: with the strip alone, the router
+# still dropped V4 vias 0.15 um inside the pin edge, onto the supply bars
+# that run under the obstruction. Returns the blockages,
 # which remove_blockages takes away before the database is saved.
 proc block_macro_edges {macro_names} {
   set blockages {}
+  set depth [expr {round(0.3 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set m4 [[[ord::get_db] getTech] findLayer M4]
   set m5 [[[ord::get_db] getTech] findLayer M5]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -39,9 +43,9 @@ proc block_macro_edges {macro_names} {
             continue
           }
           if {[$box xMax] <= $left} {
-            dict set strips west [list 0 $left]
+            dict set strips west [list 0 [expr {$left + $depth}]]
           } elseif {[$box xMin] >= $right} {
-            dict set strips east [list $right [$master getWidth]]
+            dict set strips east [list [expr {$right - $depth}] [$master getWidth]]
           }
         }
       }
@@ -82,39 +86,4 @@ proc route_details {drc_report} {
     -via_in_pin_bottom_layer M1 \
     -via_in_pin_top_layer M3 \
     -verbose 1
-}
-
-# Wires of the given nets are taken away inside an incremental global
-# route, which routes them again.
-proc reroute_globally {nets} {
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-}
-
-# A run that has not converged by the last iteration stops there. The nets
-# named beside any markers left are then ripped up and routed again, for at
-# most two rounds. Such a rerun can stop on a pin with no access point on a
-# net it did not touch (DRT-1231), so that net is ripped up too and the
-# rerun repeated. Markers left after that are for the caller to report.
-proc route_with_retries {drc_report retry_log} {
-  route_details $drc_report
-  set nets [marker_nets $drc_report]
-  for {set round 0} {[llength $nets] && $round < 2} {incr round} {
-    utl::info FLW 81 "Rerouting [llength $nets] nets: [lmap net [lrange $nets 0 9] {$net getName}]"
-    reroute_globally $nets
-    if {[catch {tee -file $retry_log [list route_details $drc_report]}]} {
-      set found [regexp -inline {Pin (\S+) does not have access point} [exec cat $retry_log]]
-      if {![llength $found]} {
-        utl::error FLW 82 "Detailed route failed, see $retry_log"
-      }
-      set nets [list [pin_net [lindex $found 1]]]
-      continue
-    }
-    set nets [marker_nets $drc_report]
-  }
 }

@@ -73,7 +73,9 @@ if {[check_antennas -report_file $level_dir/reports/antenna_global.rpt] > 0} {
 # Detailed route
 # -----------------------------------------------------------------------------
 set drc_report $level_dir/reports/route_drc.rpt
-route_with_retries $drc_report $level_dir/reports/route_retry.log
+# One pass: on the partition, two rounds that destroyed the marked nets'
+# wires and routed them again raised the markers from 5 to 9 and then 13.
+route_details $drc_report
 remove_blockages $edge_blockages
 
 set antennas [check_antennas -report_file $level_dir/reports/antenna.rpt]

@@ -97,10 +97,16 @@ proc after_clock_tree {} {
 # the branches that round the partitions came out early too. So each root
 # clock gate, and each clock gate or leaf buffer of the top whose registers
 # arrive early at SS, gets a chain of trim buffers at its clock input, up to
-# the mean of the top's registers. A trim BUFx4 with its wire added about
+# the latest group, but no more than 200 ps past the mean of the top's
+# registers. Trimmed up to that mean alone, the registers spread from 551 to
+# 824 ps at SS and 2,014 endpoints missed hold after the tree; trimmed up to
+# the latest group (783 ps), they spread from 673 to 890 ps, and the hold
+# misses after repair fell from -64.2 to -39.8 ps at SS (THS -259.7 to -70.1)
+# and from -60.9 to -51.1 ps at FF. A trim BUFx4 with its wire added about
 # 40 ps at SS in the first trial, not the 18 ps of the cell alone.
 set trim_buffer  BUFx4_ASAP7_75t_L
 set trim_step    40
+set trim_reach  200
 
 proc sta_pin_name {iterm} {
   return [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
@@ -236,8 +242,17 @@ proc trim_latencies {} {
       lappend trims [list $iterm $mean]
     }
   }
-  set target [expr {[dict get $means ss] * 1e12}]
   lappend trims {*}[partition_arrivals]
+
+  # The target is the latest group, up to trim_reach past the registers'
+  # mean, so that groups that come late are met rather than left late.
+  set mean [expr {[dict get $means ss] * 1e12}]
+  set latest $mean
+  foreach trim $trims {
+    set latest [expr {max($latest, [lindex $trim 1])}]
+  }
+  set target [expr {min($latest, $mean + $::trim_reach)}]
+  utl::info FLW 79 [format "Registers' mean %.0f ps, latest group %.0f ps at SS." $mean $latest]
 
   set index 0
   set added 0

@@ -16,10 +16,16 @@
 # seventh of the partition's 4.2 mV.
 set m5_pitch 10.8
 
+# The first straps stand 1.3 um into the core, so that the last pair falls
+# 0.9 um inside its east edge. At 2.7 um the last pair stood 10.7 um west of
+# the edge, and sign-off read 1.63% (VDD) and 1.82% (VSS) of static drop at
+# the row output buffers there, against 0.6%.
+set m5_offset 1.3
+
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
