@@ -49,6 +49,12 @@ MACROS_lomond_swz := fakeregfile_64x64 fakeram_256x64
 BLOCKS_lomond_swz := swz_part
 PERIOD_lomond_swz := 1000
 
+# The ECO stage's script at each level: eco repairs setup, hold and slew on
+# the routed database; eco_none takes the routed database on unrepaired, for
+# the top, whose repair stopped in the global router (runs/top_backend.rst).
+ECO_swz_part      := eco
+ECO_lomond_swz    := eco_none
+
 .PHONY: $(STAGES) clean
 
 ifeq ($(LEVEL),)
@@ -74,6 +80,7 @@ export MACROS       := $(MACROS_$(LEVEL))
 export BLOCKS       := $(BLOCKS_$(LEVEL))
 export BLOCK_MACROS := $(foreach block,$(BLOCKS),$(MACROS_$(block)))
 export CLOCK_PERIOD := $(PERIOD_$(LEVEL))
+ECO_SCRIPT          := flow/common/$(ECO_$(LEVEL)).tcl
 export SDC          ?= flow/sdc/$(LEVEL)_func.sdc
 
 # The mode's SDC and the files it sources

@@ -57,10 +57,10 @@ route: cts
 # with the changed nets routed again.
 eco: route
 	@$(STAGE) eco $(OUT)/8_eco.odb \
-	  "flow/common/eco.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
+	  "$(ECO_SCRIPT) $(HOOKS)/route.tcl $(BACKEND_TCL) \
 	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/8_route.odb \
 	   $(OUT)/8_route.spef $(BLOCK_VIEWS)" \
-	  $(OPENROAD) flow/common/eco.tcl
+	  $(OPENROAD) $(ECO_SCRIPT)
 
 # The kit's SRAM models have no layout, so their cells stay empty.
 final: eco

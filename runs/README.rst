@@ -10,6 +10,8 @@ last. Timing is at SS with 5% OCV and 30 ps setup uncertainty (hold at FF with
 8 ps), in ps. Placed figures use ideal clocks, and the top's use the
 partition's abstract, so they are estimates. A dash means the run did not
 reach the stage that gives the figure. Cells exclude taps, fill and macros.
+The whole sign-off runs that were recorded by the command are in
+``signoff.csv``, which ``signoff run --record`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +82,47 @@ reach the stage that gives the figure. Cells exclude taps, fill and macros.
      - 25,191
      - 11,824 core, 49.4%
      - partition_backend.rst
+   * - route-part-2
+     - swz_part
+     - GDS, views, sign-off
+     - +0.8 (flow), +3.6 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 8 shorts
+     - 25,087
+     - 11,824 core, 49.3%
+     - partition_backend.rst, section 2
+   * - route-part-3
+     - swz_part
+     - GDS, views, sign-off
+     - -1.5 (sign-off)
+     - -1.5
+     - +9.9
+     - 0
+     - 0
+     - 25,084
+     - 11,824 core, 49.3%
+     - partition_backend.rst, section 3
+   * - cts-top-trim
+     - lomond_swz
+     - clock tree (trial)
+     - -40.9
+     - -314.2
+     - -39.8 (SS), -51.1 (FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_backend.rst, section 1.2
+   * - route-top-1
+     - lomond_swz
+     - GDS, views, sign-off (final by hand)
+     - -285.2
+     - -10,486.4
+     - -118.6 (SS), -96.3 (FF)
+     - 0
+     - 0
+     - 17,733
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 1

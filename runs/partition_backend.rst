@@ -106,3 +106,50 @@ pending rows that nothing failed under. The misses were:
 
 Its figures: setup +3.6 ps and hold +8.0 ps, 89.99 mW, 20,036 timed
 endpoints, 198,340 um of wire.
+
+3 Third route (route-part-3)
+============================
+
+The flow of commit 0a60ca8 (M5 blocked 0.3 um past each bank's pin-side
+strip, one routing pass with no rip-up rounds, M5 straps from 1.3 um so that
+the last pair stands by the east edge) rebuilt the partition from its power
+grid with ``make views LEVEL=swz_part THREADS=8``. Timing per step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      tree built                        95.7       0.0     -47.9  -22942.0     -37.8  -25038.3
+   7_cts      setup and hold repaired           56.4       0.0      26.5       0.0       6.3       0.0
+   8_route    global route                       1.2       0.0       9.1       0.0      -5.3    -111.1
+   8_route    global route, repaired            12.5       0.0      26.0       0.0       8.5       0.0
+   8_route    detailed route, extracted          5.4       0.0      25.3       0.0       6.4       0.0
+   8_eco      repaired, extracted                5.4       0.0      25.4       0.0       9.9       0.0
+   9_final    final, extracted                   5.4       0.0      25.4       0.0       9.9       0.0
+
+The detailed route ended with 0 markers, and so did the ECO's route (964
+nets changed, 1,187 s). The stage report at the end of ``timing.txt`` in this
+build also holds the lines of two ECO variants that were tried on the same
+routed database and not kept (``runs/top_backend.rst``, section 1.4); one
+of them reached -9.3 ps of hold at FF after adding slew repair. The final
+partition has 25,084 cells, 4,420 flops, 4,731 buffers and 101 SLVT cells
+(0.4%); the tree at the final stage has a mean insertion delay of 263.6 ps at
+SS (245.6 to 278.9, skew 33.3) and 159.5 ps at FF, and the SS view gives
+clock tree paths of 230.3 and 279.4 ps.
+
+``signoff run signoff/swz_part.toml -j 8 --record`` on this build gave
+SIGNOFF FAIL with 22 checks passed. Routing and LVS now pass (their pending
+rows were stale). The misses:
+
+.. code-block:: text
+
+   slack       setup -1.5 ps at SS in func, scan_in[7] to write_data[63]/SI
+   electrical  29 pins over the 320 ps slew limit at SS, worst 398.2 ps,
+               scan-chain inputs behind SDFHx1 QN outputs
+   ir          VDD 1.26%, VSS 1.27% against 0.6%, worst at a clock buffer
+               at (58.6, 78.0) um (1.63% and 1.82% in route-part-2)
+   record      written to runs/signoff.csv; the run is not a pass
+
+Its figures: setup -1.5 ps, hold +9.9 ps, 89.98 mW, 20,036 timed endpoints,
+198,550 um of wire, 3,512.8 um2 of cells. The next steps are slew repair in
+an ECO that routes every net it makes, and denser M5 straps or M2 rails over
+the clock tree's trunk.

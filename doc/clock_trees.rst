@@ -1,0 +1,133 @@
+===========
+Clock trees
+===========
+
+This note gives the plan of the clock tree of each level: the wire layers and
+buffers chosen and why, the insertion delay of the partition that the top is
+balanced against, and where the clock gates and the SRAM clock pins stand.
+The settings live in the clock hooks of each level (``flow/swz_part/cts.tcl``
+and ``flow/lomond_swz/cts.tcl``); the common stage is ``flow/common/cts.tcl``.
+Figures name the run that made them, as listed in ``runs/README.rst``.
+
+1 Limits
+========
+
+The constraints of both levels limit the slew on every clock path to 80 ps,
+8% of the 1.0 GHz period (``set_max_transition -clock_path``). The budget of a
+root clock gate's enable path (section 6 of the Lomond-swz specification)
+allows the partition 350 ps of insertion delay at SS. ``make clockslew`` reads
+the slew at every pin of the clock tree of each final layout, at each corner
+and in each mode, and fails where one is over the limit.
+
+2 Partition
+===========
+
+2.1 Wire layers
+---------------
+
+Clock nets route on M4 and M5, between the cell rails and the M6 straps. The
+platform's default clock wire estimate, 51 ohm/um, belongs to the lower
+layers. M4 and M5 have 20.3 and 19.3 ohm/um (0.19 and 0.17 fF/um), so the
+tree is sized on their mean (``set_wire_rc -clock -layers {M4 M5}``). M2 and
+M3 stay free for the lanes of the network, which cross mostly on those
+layers (section 2 of the partition's routing record in ``runs/``).
+
+2.2 Buffers
+-----------
+
+A leaf drives about 20 clock pins of 0.46 fF and up to 40 um of wire, some
+16 fF in all, which BUFx8 switches in 33 ps at SS. BUFx12f carries the trunk
+and the branches and is the root buffer. BUFx16f has the same 2.3 fF input
+and no more drive in the tree builder's characterization, so it is not
+offered. The clock port stands 45 um from the root buffer; fed straight from
+the port's BUFx4 driver, the root input switched in 73 ps at SS, so an entry
+BUFx12f stands at the port.
+
+2.3 Clock gates and SRAM clock pins
+-----------------------------------
+
+The partition's clock gates stay as mapped (ICGx1): each drives the root
+buffer of a compact group beside it. ICGx4 in their place cut the latency by
+12 ps but raised the skew at SS from 31 to 41 ps. The sixteen clock pins of
+the eight banks (``wclk``, ``rclk``) are sinks of the register tree, each
+bank behind one BUFx4, so that they arrive with the registers they talk to.
+
+2.4 Insertion delay
+-------------------
+
+The partition's insertion delay is recorded in each build at
+``build/swz_part/cts_report.txt`` and written into its timing views as the
+minimum and maximum clock tree paths, which the top reads. In run
+``route-part-2`` (section 3 of ``runs/partition_backend.rst``) the tree
+reached the 4,420 flops at a mean of 271.6 ps at SS (249.2 to 290.6 ps) and
+162.5 ps at FF, with placement parasitics, and the bank clock pins at 274.1
+to 286.7 ps at SS, within 15 ps of the flops' mean. That is inside the 350 ps
+budget. The worst clock slew at that stage was 50.5 ps at SS.
+
+3 Top
+=====
+
+3.1 Wire layers and buffers
+---------------------------
+
+The trunk runs up the spine, where M6 and M7 (11.9 and 12.5 ohm/um) would
+allow longer spans, but a tree sized on them left 230 ps of slew at SS and
+160 ps of skew in the first trial. Sized on M4 and M5, as in the partitions,
+the builder spaces its buffers closer and the skew fell to 120 ps. The same
+three buffers serve (BUFx4, BUFx8, BUFx12f), with an entry BUFx12f at each
+clock port.
+
+Clock wires longer than 40 um get a buffer once the tree is built, since
+the builder routes round the partitions and left spans of up to 150 um. At
+a 50 um limit the worst clock slew in a trial tree was 84.1 ps at SS, at a
+wire buffer driving its full span. Nets whose inputs are still above 50 ps
+at SS with placement parasitics have their driver stepped up one size, at
+most three times.
+
+3.2 Clock gates
+---------------
+
+The root clock gate of each partition stands at the east end of the row
+beside the partition's clock pin, so the gated clock has almost no wire and
+the partition's insertion delay starts at the pin. The top's own clock gates
+(mapped by synthesis from register enables) are cloned for each 60 um square
+that holds 16 of their registers and sized to ICGx4, since the fill port,
+fill buffer and fill bus registers of one gate spread over the cap, the
+spine and the channels.
+
+The fill buffer's data register and the sequencer's command register were
+once behind such gates, whose enables came from ``fill_valid`` and
+``cmd_valid`` within the port budgets. A gate's clock arrives one subtree
+before its registers, so those enables lost that much of the cycle, and the
+fill path missed setup by 35 ps at SS after the tree. Those registers now
+load in every cycle and are read only where their valid bits mark an
+accepted beat (RTL commit "fill data and command registers load in every
+cycle").
+
+3.3 Balance against the partitions
+----------------------------------
+
+The tree builder would see each partition clock pin as the only sink behind
+its root gate and never read the partition's insertion delay. While the tree
+is built, the partition pins therefore join the root net as sinks, with the
+insertion delay of their Liberty view, and the gates go back in front of the
+pins afterwards. The builder still balances coarsely, so each root gate, and
+each clock gate or leaf buffer of the top whose registers arrive early at
+SS, gets a chain of BUFx4 trim buffers at its clock input, up to the latest
+group, but no more than 200 ps past the mean arrival of the top's registers.
+A partition's registers count as arriving at its pin plus the midpoint of the
+minimum and maximum clock tree paths of its SS view. Trimmed up to the mean
+alone, the late groups stayed late: the registers spread over 273 ps at SS
+and 2,014 endpoints missed hold after the tree (section 1 of
+``runs/top_backend.rst``). Trimmed up to the latest group, the spread fell
+to 218 ps and the hold misses after repair to -39.8 ps at SS, at the cost of
+536 trim buffers. The late groups themselves come from long branches: the
+root gates' enable registers of partitions 2 and 3 hang nine wire buffers
+below their branch buffer.
+
+3.4 SRAM clock pins
+-------------------
+
+The clock pins of the fill buffer's and the store's macros are sinks of the
+register tree, each behind one BUFx4 (``buffer_macro_clocks``), as in the
+partition.

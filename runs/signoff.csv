@@ -1,0 +1,21 @@
+name,figure,value
+swz_part,bench_cycles,3006
+swz_part,bench_idle_from_ns,934.3
+swz_part,bench_idle_to_ns,3754.3
+swz_part,bench_latency_cycles,9
+swz_part,bench_one_slice_gbps,64
+swz_part,bench_peak_from_ns,1066.5
+swz_part,bench_peak_to_ns,2919.5
+swz_part,bench_throughput_gbps,256
+swz_part,cell_area_um2,3512.76
+swz_part,core_area_um2,11824.5
+swz_part,die_area_um2,12130.6
+swz_part,excepted_endpoints,0
+swz_part,exceptions,4
+swz_part,hold_slack_ns,0.009866
+swz_part,period_ns,1
+swz_part,power_mw,89.9821
+swz_part,setup_slack_ns,-0.00152
+swz_part,synth_cells,21751
+swz_part,timed_endpoints,20036
+swz_part,wire_length_um,198546

@@ -9,46 +9,67 @@ Benes network), 256 GB/s at 1.0 GHz. The top (`lomond_swz`) holds the fill
 port and 64-line fill buffer, the 512-entry descriptor store, the sequencer
 and an APB3 port. The implementation is ASAP7, with 42 SRAM macros.
 
-![swz_part placed](doc/images/swz_part_placed.png)
+![swz_part routed](doc/images/swz_part_routed.png)
+
+The routed partition of run `route-part-3` (M5 and M6 over the eight banks),
+drawn by `scripts/layout_png.py` from its final DEF; the routed top of run
+`route-top-1` is `doc/images/lomond_swz_routed.png`. Both pictures are
+generated files, made by the final stage (`make final`).
 
 ## Status
 
-Lomond-swz is **not signed off**. The RTL, reference model and testbench are
-complete at full size, and both levels are placed with timing met. The
-partition has a clock tree and is routed; the top is placed on the
-partition's abstract. No level has a GDS or a whole sign-off run yet, so the
-sign-off command's layout, timing and deck checks stand open in
-`signoff/pending`. The placed figures come from the sources of commit
-644ddf4 and the bench figures from those of commit 4a34521. The routed
-partition was made with the back-end scripts while they were being written;
-commit e5d20b4 holds their state after that run, so its figures are to be
-reproduced by `make route LEVEL=swz_part` on that commit.
+Lomond-swz is **not signed off**. Both levels have been taken to GDS and
+through whole runs of the sign-off command; neither run is a SIGNOFF PASS.
+The partition (run `route-part-3`, flow of commit 0a60ca8) passes 22 of the
+command's checks and misses four: setup by 1.5 ps on one scan input path,
+slew on 29 scan-chain pins, static IR drop (1.26% against 0.6%), and the
+record that only a pass gives. The top (run `route-top-1`) reached GDS on the
+flow of commit ffe04c6 and the views of the earlier partition run
+`route-part-2`; its ECO stage stopped on a global-router error (GRT-0013), so
+its final stage was taken by hand from the routed database, and it misses
+timing (setup -285 ps, hold -119 ps), clock port skew, slew (scan enable is
+unbuffered), IR drop and the unread-input list. Every open item stands in
+`signoff/pending` with its figure. The runs are recorded in `runs/`
+(`partition_backend.rst`, `top_backend.rst`). RTL freeze is declared below.
 
 The targets of the requirements are compared with the measured results in the
 following table.
 
-| Target | Requirement | Measured | Run | State |
+| Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak` on RTL | met on RTL |
-| Latency, read issue to row output | at most 10 cycles | 9 cycles for every op | bench `test=latency` on RTL | met on RTL |
-| One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice` | met on RTL |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +57.8 ps routed and extracted; top +3.5 ps placed | `runs/partition_backend.rst`, `runs/placement.rst` | estimate, sign-off timing not run |
-| Hold at FF and SS, 8 ps | WNS >= 0 | partition +0.4 ps (FF), +24.3 ps (SS) routed; top -14.3 ps placed, before its tree | same | open at the top |
-| SLVT share | at most 35% | partition 0.3% routed, top 0.1% placed | stage reports | met so far |
-| Partition utilization | 46% | 45.9% placed, 49.4% after tree and hold repair | `runs/partition_backend.rst` | open |
-| Channels between partitions | at most 12 um | 10.8 um | `make utilization` on the placed top | met |
-| Outline | rectangle about 3:1 | 152.928 x 498.42 um, 3.26:1 | `runs/placement.rst` | met |
-| Size | about 112,000 cells, 25,000 a partition | 100,196 placed (4 x 21,776 + 13,092); partition 25,191 routed | `runs/first_synthesis.rst` | short, no logic added |
-| Routing layers | partition to M5, grid M6; top to M7; M8, M9 power only | as set in the flow | `scripts/check_floorplan.tcl` | met placed |
-| Static IR at 1.25 x peak | at most 3% per rail | not measured; a trial on the placed top read 1.42% on VDD | `runs/placement.rst` | open |
-| Idle standard-cell power | at most 15% of full load | not measured | | open |
-| Scan | full scan, chains per domain | 4,420 flops on 8 chains shift in the placed partition | `make scanshift` | top chains not simulated on a final netlist |
-| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels; mutants 28 of 30 and 18 of 20 | `signoff run --only` in `.ci/run` | met |
+| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check, 009af6d | met on RTL |
+| Latency, read issue to row output | at most 10 cycles | 9 cycles for every op | bench `test=latency`, 009af6d | met on RTL |
+| One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, 009af6d | met on RTL |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition -1.5 ps (one scan input path); top -285.2 ps (fill bus) | sign-off slack, route-part-3 (0a60ca8), route-top-1 (ffe04c6) | open |
+| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.9 ps; top -118.6 ps (SS), -96.3 ps (FF) | same | open at the top |
+| Clock-path slew | at most 80 ps | partition 58.5 ps; top 354.0 ps at wire buffers | `make clockslew`, route-part-2 and route-top-1 | open at the top |
+| SLVT share | at most 35% | partition 0.40%, top 1.10%, overall 0.51% | `make slvt_share`, route-part-3 and route-top-1 | met |
+| Partition utilization | 46% placed | 45.86% placed, 49.3% after tree and repairs | `make utilization`, route-part-3 | met |
+| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-1 | met |
+| Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
+| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized a partition, 8,651 top; 25,084 routed a partition | sign-off figures | short, no logic added |
+| Static IR at 1.25 x peak | at most 3% per rail | 7.86% VDD, 7.18% VSS | `make ir_margin` on the sign-off drops of route-part-3 and route-top-1 | open |
+| Idle standard-cell power | at most 15% of full load | 3.87% (4.11 mW idle, 106.4 mW peak, standard cells) | `make idle_power` on route-part-3 and route-top-1 | met |
+| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-2 and route-top-1 | met |
+| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed | `make bumps`, route-top-1 | met |
+| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order` | met |
+| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run` | met |
 
-The sign-off command's figures on the layout (timing, power, IR, DRC, LVS)
-rest on a typical-only view of the SRAM macros and, at the top, on the
-partition's abstract, so the figures above are estimates until the whole runs
-are made.
+Timing, power and IR figures rest on typical-only views of the SRAM macros,
+and the top's on the partition's timing views, so they are estimates. The
+top's figures come from a top built on the partition run `route-part-2`,
+while the partition's come from `route-part-3`; the two have not yet been
+built together.
+
+## RTL freeze
+
+The RTL is frozen from commit 009af6d, the last RTL change (the fill data
+and command registers load in every cycle, for the top's fill path after
+its clock tree). The die outline that the partitions' 46% placed
+utilization (45.86%, partitions of 112.32 x 108.00 um) and the 10.8 um
+channels give is 152.928 x 507.060 um, 77,543.7 um2. Later RTL changes need a
+reason from a report, a review or a failing test; the top's timing misses
+(`runs/top_backend.rst`, section 1.3) are expected to give such reasons.
 
 ## Layout of the repository
 
@@ -60,7 +81,7 @@ are made.
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage (`flow/common/`), level hooks, constraints by mode (`flow/sdc/`) |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and the open items (`signoff/pending`) |
 | `scripts/` | layout picture, floorplan check and the project's own sign-off checks |
-| `doc/` | specification, interface and register reference, design review, integration notes |
+| `doc/` | specification, interface and register reference, design review, integration notes, clock trees |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -77,7 +98,8 @@ its SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | the landing checks (the project's test command) |
 | `make place` | synthesis to placement of both levels, partition first |
-| `make views` | hand-off views of both levels |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make clockslew` | clock-path slew at every clock pin of each final layout |
 | `make signoff` | every level to GDS, the sign-off command and the project's own checks |
 | `make scanshift`, `make fourstate` | scan shift and four-state reset simulations |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
