@@ -13,3 +13,4 @@ slice per partition per cycle at 1.0 GHz, 256 GB/s, in ASAP7.
    interface
    integration
    design_review
+   clock_trees
