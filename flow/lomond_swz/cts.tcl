@@ -85,6 +85,15 @@ proc after_clock_tree {} {
   detailed_placement
   trim_latencies
   size_clock_drivers
+
+  # Scan enable is repaired here with the mode's case analysis lifted, as the
+  # later stages time it. Placement repairs under the case analysis and skips
+  # its 3,648 loads, and the top does not repair at global route, so in run
+  # route-top-1 they had 114.5 ns of slew. The partition's global-route
+  # repair buffers its own.
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
 }
 
 # -----------------------------------------------------------------------------

@@ -182,14 +182,3 @@ dict for {index part} [instances_of $part_master] {
   utl::info FLW 133 [format "Interface group %d: %d cells, %.0f um2, fenced %.3f um wide" \
     $index [llength $members] $area $width]
 }
-
-# -----------------------------------------------------------------------------
-# Scan enable
-# -----------------------------------------------------------------------------
-# Scan enable is left free from global placement on, as in the later stages,
-# so that port buffering and repair reach its 3,648 loads. Under the
-# functional mode's case analysis both skipped it, and the routed top of run
-# route-top-1 had 114.5 ns of slew at the scan-enable pins.
-proc after_global_placement {} {
-  unset_case_analysis [get_ports scan_en]
-}
