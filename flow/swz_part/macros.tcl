@@ -12,7 +12,8 @@
 # and M5 at 48 tracks per um. The middle channel takes two banks' pins, 146
 # each without the tied write mask, and 12.96 um keeps it below half use. The
 # west channel takes one bank's pins and about 190 partition pins beside the
-# row, and 8.64 um is as wide as it can be with the banks in the west half.
+# row, and 8.64 um is as wide as it can be with the banks in the west half
+# before the columns are aligned to the M5 tracks (below).
 set bank_master    fakeregfile_128x64
 set west_channel   8.64
 set middle_channel 12.96
@@ -81,6 +82,26 @@ foreach column {0 1 2 3} {
   set x [aligned_x $probe [lindex {R0 MY} $mirror] $x $mirror]
   lappend column_x $x
   set x [expr {$x + $bank_width + ($column == 1 ? round($middle_channel * $dbu) : 0)}]
+}
+
+# The alignment steps can carry the east column past the middle of the core,
+# where the plan keeps the banks out: in run route-part-3 banks 3 and 7 ended
+# 0.59 um past it. The columns then move west together by whole multiples of
+# the common step of the sites and the M5 tracks, which keeps every
+# alignment, and the west channel narrows by as much.
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set bank_east   [expr {[lindex $column_x end] + $bank_width}]
+if {$bank_east > $core_middle} {
+  set common [expr {$site_step / [gcd $site_step $m5_step] * $m5_step}]
+  set shift  [expr {(($bank_east - $core_middle + $common - 1) / $common) * $common}]
+  set column_x [lmap column $column_x {expr {$column - $shift}}]
+  utl::info FLW 25 "Bank columns moved west by [expr {double($shift) / $dbu}] um."
 }
 
 # -----------------------------------------------------------------------------
