@@ -153,3 +153,14 @@ Its figures: setup -1.5 ps, hold +9.9 ps, 89.98 mW, 20,036 timed endpoints,
 198,550 um of wire, 3,512.8 um2 of cells. The next steps are slew repair in
 an ECO that routes every net it makes, and denser M5 straps or M2 rails over
 the clock tree's trunk.
+
+4 Bank columns moved west
+=========================
+
+The floorplan check (``scripts/check_floorplan.tcl``, a CI step) found banks
+3 and 7 of route-part-2 and route-part-3 reaching 0.59 um past the middle of
+the core, where the plan keeps the bank field: the per-column alignment to
+the M5 tracks had added up. Commit 479660f moves all columns west by 0.864 um,
+a whole multiple of the sites' and M5 tracks' common step. Placed with it,
+the partition has 45.8% utilization, setup +111.0 ps and FLOORPLAN PASS. It
+has not been routed yet.

@@ -29,7 +29,10 @@ flow of commit ffe04c6 and the views of the earlier partition run
 its final stage was taken by hand from the routed database, and it misses
 timing (setup -285 ps, hold -119 ps), clock port skew, slew (scan enable is
 unbuffered), IR drop and the unread-input list. Every open item stands in
-`signoff/pending` with its figure. The runs are recorded in `runs/`
+`signoff/pending` with its figure. Commit 479660f then moved the
+partition's bank columns 0.864 um west, back inside the west half that the
+floorplan check holds them to; no routed run has been made with it yet. The
+runs are recorded in `runs/`
 (`partition_backend.rst`, `top_backend.rst`). RTL freeze is declared below.
 
 The targets of the requirements are compared with the measured results in the
