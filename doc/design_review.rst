@@ -113,7 +113,11 @@ The findings are listed in the following table.
        each rail has at least a quarter of M8 and M9.
      - IR analysis of the grid of the top with the bump map, recorded in
        the run table, then the sign-off IR check at both levels
-     - trial on the placed top, 1.42% on VDD (estimate); sign-off ``ir`` not run
+     - sign-off ``ir`` misses at both levels: top 5.03% (VDD) and 4.48%
+       (VSS) against 1.8%, at the fill buffer macros in the cap, with the
+       35 bump points of the map (run route-top-1); partition 1.26% and
+       1.27% against 0.6% (run route-part-3); 7.86% summed at 1.25 times peak
+       (``make ir_margin``), estimates on typical-only macro views
    * - DR-10 Too few tracks through the bank field
      - The banks block M1 to M4, so up to 576 nets at one cut must cross in
        the 24.8 um that two bank rows leave in a 92 um partition, 516 M4
@@ -121,7 +125,9 @@ The findings are listed in the following table.
      - medium
      - Partitions of 112 x 104 um leave a 36.8 um channel, 766 M4 tracks.
      - Global-route congestion map of the placed partition
-     - 0 overflow at global route of the placed partition
+     - 0 overflow at global route of the placed and of the routed
+       partition; in route-part-3 M2 38.1%, M3 39.4%, M4 18.1%, M5 11.3%
+       (``runs/partition_backend.rst``, section 3)
    * - DR-11 No room for growth in the partition
      - Sized at 46% on the synthesis estimate, the partition reaches 48 to
        52% after scan, repair and the clock tree.

@@ -126,7 +126,11 @@ grid with ``make views LEVEL=swz_part THREADS=8``. Timing per step (ps):
    8_eco      repaired, extracted                5.4       0.0      25.4       0.0       9.9       0.0
    9_final    final, extracted                   5.4       0.0      25.4       0.0       9.9       0.0
 
-The detailed route ended with 0 markers, and so did the ECO's route (964
+Global routing had no overflow, with M2 at 38.1%, M3 39.4%, M4 18.1% and M5
+11.3% (the congestion map of this build, ``build/swz_part/congestion_map.txt``,
+shows the banks' pin channels and the network's columns at 50 to 80% of
+their gcells' tracks, the review's finding DR-10). The detailed route ended
+with 0 markers, and so did the ECO's route (964
 nets changed, 1,187 s). The stage report at the end of ``timing.txt`` in this
 build also holds the lines of two ECO variants that were tried on the same
 routed database and not kept (``runs/top_backend.rst``, section 1.4); one
