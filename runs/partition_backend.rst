@@ -128,8 +128,9 @@ grid with ``make views LEVEL=swz_part THREADS=8``. Timing per step (ps):
 
 Global routing had no overflow, with M2 at 38.1%, M3 39.4%, M4 18.1% and M5
 11.3% (the congestion map of this build, ``build/swz_part/congestion_map.txt``,
-shows the gcells outside the banks between 20 and 80% used, none over
-90%, the review's finding DR-10). The detailed route ended
+shows the band between the two bank rows and the pin channels with many
+gcells over 90% but none over 100%, and the network east of the banks at 50
+to 80%; the review's finding DR-10). The detailed route ended
 with 0 markers, and so did the ECO's route (964
 nets changed, 1,187 s). The stage report at the end of ``timing.txt`` in this
 build also holds the lines of two ECO variants that were tried on the same
