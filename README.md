@@ -45,7 +45,7 @@ following table.
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, 009af6d | met on RTL |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition -1.5 ps (one scan input path); top -285.2 ps (fill bus) | sign-off slack, route-part-3 (0a60ca8), route-top-1 (ffe04c6) | open |
 | Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.9 ps; top -118.6 ps (SS), -96.3 ps (FF) | same | open at the top |
-| Clock-path slew | at most 80 ps | partition 58.5 ps; top 354.0 ps at wire buffers | `make clockslew`, route-part-2 and route-top-1 | open at the top |
+| Clock-path slew | at most 80 ps | partition 58.8 ps (SS); top 354.0 ps at wire buffers | `make clockslew`, route-part-3 and route-top-1 | open at the top |
 | SLVT share | at most 35% | partition 0.40%, top 1.10%, overall 0.51% | `make slvt_share`, route-part-3 and route-top-1 | met |
 | Partition utilization | 46% placed | 45.86% placed, 49.3% after tree and repairs | `make utilization`, route-part-3 | met |
 | Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-1 | met |
