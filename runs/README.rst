@@ -126,3 +126,14 @@ The whole sign-off runs that were recorded by the command are in
      - 17,733
      - 152.928 x 507.060 die
      - top_backend.rst, section 1
+   * - route-top-2
+     - lomond_swz
+     - GDS, views, sign-off
+     - -267.4
+     - -3,713.3
+     - -126.2 (SS), -79.0 (FF)
+     - 0
+     - 2
+     - 17,364
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 2

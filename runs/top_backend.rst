@@ -134,3 +134,44 @@ The causes read from the reports:
   section 1.1;
 - static IR drop of 5.03% (VDD) and 4.48% (VSS) sits at the fill buffer
   macros in the cap.
+
+2 Second full run (route-top-2)
+===============================
+
+``make views LEVEL=lomond_swz THREADS=8`` in a checkout of commit f34c98b,
+with the partition of run route-part-3 (its stages were up to date there, so
+its build is what that commit's flow makes) took the top to its views. Three
+changes from route-top-1 are in it: the trim up to the latest group (section
+1.2), scan enable repaired after the tree with its case analysis lifted, and
+the ECO stage taking the routed database on unrepaired (``eco_none.tcl``).
+Timing per step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      tree built                      -128.2   -2175.0    -217.8  -54239.7    -132.7  -46185.1
+   7_cts      setup and hold repaired          -42.5    -254.2     -36.5     -63.4     -48.5    -137.6
+   8_route    global route                    -209.5   -1092.8     -71.8    -516.2     -65.9    -808.5
+   8_route    detailed route, extracted       -267.4   -3713.3    -126.2   -1470.3     -79.0   -2035.4
+   8_eco      not repaired                    -267.4   -3713.3    -126.2   -1470.3     -79.0   -2035.4
+   9_final    final, extracted                -267.4   -3713.3    -126.2   -1470.3     -79.0   -2035.4
+
+The trim took 536 buffers in 107 groups up to 769 ps at SS (registers' mean
+600 ps); the scan-enable repair inserted 135 buffers in 3 nets. The route
+took about 45 minutes and left 2 metal spacing markers at partition 0's
+edge. The final top has 17,364 cells (3,648 flops, 8,717 buffers, 206 SLVT,
+1.2%) and 71.3% of its rows' area in use.
+
+``signoff run signoff/lomond_swz.toml -j 10 --record``, with the partition's
+whole run of route-part-3 beside it, gave SIGNOFF FAIL with 22 checks
+passed, drc, lvs, gatesim, equiv, power, crossings and sdc among them. The
+misses, listed in ``signoff/pending``: structure (44 unread inputs not yet
+listed with reasons), electrical (164 pins, the clock gates' test-enable
+pins behind an unbuffered ``test_mode``), slack (setup -267.4 ps on the fill
+bus, hold -126.2 ps at SS), clocks (port skew 158.7 ps), routing (2 spacing
+markers), ir (6.29% and 7.17% with the partitions' power counted), levels
+(the partition's run is not a pass) and record. Figures: 453.7 mW with the
+four partitions, 25,010 timed endpoints, 467,744 um of wire. ``make
+clockslew`` read 284.2 ps of clock slew at SS at wire buffer inputs (275.2 at
+FF), and ``make scanshift`` shifted all 37 chains (21,328 flops) of the
+final netlists, its broken copy failing as it must.

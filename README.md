@@ -13,27 +13,28 @@ and an APB3 port. The implementation is ASAP7, with 42 SRAM macros.
 
 The routed partition of run `route-part-3` (M5 and M6 over the eight banks),
 drawn by `scripts/layout_png.py` from its final DEF; the routed top of run
-`route-top-1` is `doc/images/lomond_swz_routed.png`. Both pictures are
+`route-top-2` is `doc/images/lomond_swz_routed.png`. Both pictures are
 generated files, made by the final stage (`make final`).
 
 ## Status
 
 Lomond-swz is **not signed off**. Both levels have been taken to GDS and
-through whole runs of the sign-off command; neither run is a SIGNOFF PASS.
-The partition (run `route-part-3`, flow of commit 0a60ca8) passes 22 of the
-command's checks and misses four: setup by 1.5 ps on one scan input path,
-slew on 29 scan-chain pins, static IR drop (1.26% against 0.6%), and the
-record that only a pass gives. The top (run `route-top-1`) reached GDS on the
-flow of commit ffe04c6 and the views of the earlier partition run
-`route-part-2`; its ECO stage stopped on a global-router error (GRT-0013), so
-its final stage was taken by hand from the routed database, and it misses
-timing (setup -285 ps, hold -119 ps), clock port skew, slew (scan enable is
-unbuffered), IR drop and the unread-input list. Every open item stands in
+through whole runs of the sign-off command in one build; neither run is a
+SIGNOFF PASS. The partition (run `route-part-3`, flow of commit 0a60ca8)
+passes 22 of the command's checks and misses setup by 1.5 ps on one scan
+input path, slew on 29 scan-chain pins and static IR drop (1.26% against
+0.6%). The top (run `route-top-2`, flow of commit f34c98b, on that
+partition's views) passes 22 checks, drc and lvs among them, and misses
+timing (setup -267 ps on the fill bus, hold -126 ps), clock port skew, slew
+at the clock gates' test enables, IR drop, two routing markers and the
+unread-input list; its ECO stage takes the routed database on unrepaired,
+because the repair stopped in the global router. Every open item stands in
 `signoff/pending` with its figure. Commit 479660f then moved the
 partition's bank columns 0.864 um west, back inside the west half that the
 floorplan check holds them to; no routed run has been made with it yet. The
-runs are recorded in `runs/`
-(`partition_backend.rst`, `top_backend.rst`). RTL freeze is declared below.
+runs are recorded in `runs/` (`partition_backend.rst`, `top_backend.rst`,
+and the command's own record, `runs/signoff.csv`). RTL freeze is declared
+below.
 
 The targets of the requirements are compared with the measured results in the
 following table.
@@ -43,26 +44,25 @@ following table.
 | Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check, 009af6d | met on RTL |
 | Latency, read issue to row output | at most 10 cycles | 9 cycles for every op | bench `test=latency`, 009af6d | met on RTL |
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, 009af6d | met on RTL |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition -1.5 ps (one scan input path); top -285.2 ps (fill bus) | sign-off slack, route-part-3 (0a60ca8), route-top-1 (ffe04c6) | open |
-| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.9 ps; top -118.6 ps (SS), -96.3 ps (FF) | same | open at the top |
-| Clock-path slew | at most 80 ps | partition 58.8 ps (SS); top 354.0 ps at wire buffers | `make clockslew`, route-part-3 and route-top-1 | open at the top |
-| SLVT share | at most 35% | partition 0.40%, top 1.10%, overall 0.51% | `make slvt_share`, route-part-3 and route-top-1 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition -1.5 ps (one scan input path); top -267.4 ps (fill bus) | sign-off slack, route-part-3 (0a60ca8), route-top-2 (f34c98b) | open |
+| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.9 ps; top -126.2 ps (SS), -74.7 ps (FF) | same | open at the top |
+| Clock-path slew | at most 80 ps | partition 58.8 ps (SS); top 284.2 ps at wire buffers | `make clockslew`, route-part-3 and route-top-2 | open at the top |
+| SLVT share | at most 35% | partition 0.40%, top 1.19%, overall 0.52% | `make slvt_share`, route-part-3 and route-top-2 | met |
 | Partition utilization | 46% placed | 45.86% placed, 49.3% after tree and repairs | `make utilization`, route-part-3 | met |
-| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-1 | met |
+| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-2 | met |
 | Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
 | Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized a partition, 8,651 top; 25,084 routed a partition | sign-off figures | short, no logic added |
-| Static IR at 1.25 x peak | at most 3% per rail | 7.86% VDD, 7.18% VSS | `make ir_margin` on the sign-off drops of route-part-3 and route-top-1 | open |
+| Static IR at 1.25 x peak | at most 3% per rail | 9.43% VDD, 10.55% VSS | `make ir_margin` on the sign-off drops of route-part-3 and route-top-2 | open |
 | Idle standard-cell power | at most 15% of full load | 3.87% (4.11 mW idle, 106.4 mW peak, standard cells) | `make idle_power` on route-part-3 and route-top-1 | met |
-| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-2 and route-top-1 | met |
-| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed | `make bumps`, route-top-1 | met |
+| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-2 and route-top-2 | met |
+| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed | `make bumps`, route-top-2 | met |
 | Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order` | met |
 | Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run` | met |
 
 Timing, power and IR figures rest on typical-only views of the SRAM macros,
 and the top's on the partition's timing views, so they are estimates. The
-top's figures come from a top built on the partition run `route-part-2`,
-while the partition's come from `route-part-3`; the two have not yet been
-built together.
+partition's scan shift figure is from `route-part-2`; the other partition
+figures are from `route-part-3`, under the top of `route-top-2`.
 
 ## RTL freeze
 
