@@ -53,7 +53,7 @@ following table.
 | Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
 | Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized a partition, 8,651 top; 25,084 routed a partition | sign-off figures | short, no logic added |
 | Static IR at 1.25 x peak | at most 3% per rail | 9.43% VDD, 10.55% VSS | `make ir_margin` on the sign-off drops of route-part-3 and route-top-2 | open |
-| Idle standard-cell power | at most 15% of full load | 3.87% (4.11 mW idle, 106.4 mW peak, standard cells) | `make idle_power` on route-part-3 and route-top-1 | met |
+| Idle standard-cell power | at most 15% of full load | 4.85% (5.20 mW idle, 107.1 mW peak, standard cells) | `make idle_power` on route-part-3 and route-top-2 | met |
 | Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-2 and route-top-2 | met |
 | Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed | `make bumps`, route-top-2 | met |
 | Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order` | met |
