@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 # LAYOUT=build/lomond_swz/5_pdn.odb [MAP=bumps.csv] [CONFIG=signoff/lomond_swz.toml]
 #   openroad -exit -no_init scripts/bumps.tcl
+# Writes sources.toml beside the map, the lines of the [power] table.
 # Fails when a bump has no M9 strap of its own net under its pad, or when the
 # power sources of CONFIG differ from the feed points found.
 
@@ -62,7 +63,12 @@ foreach name {VDD VSS} {
 # -----------------------------------------------------------------------------
 # Bump (i, j) is VDD when i + j is even. A pad that crosses the die's edge is
 # cut back to it. Every strap of the bump's net that lies wholly under the
-# pad's width and passes the bump's height is one feed point.
+# pad's width and passes the bump's height is fed along the pad's length, at
+# the bump's height and every feed_step um either side of it within the pad.
+# With one point a strap at the bump's height, run route-top-2 carried up to
+# 17.8 mA in a single M9 segment next to each point, which the pad's own
+# metal spreads over its whole length.
+set feed_step 2.0
 set points [dict create VDD {} VSS {}]
 set rows {}
 set half [expr {$pad / 2}]
@@ -82,7 +88,13 @@ for {set j 0} {$first + $j * $pitch < [um [$die yMax]]} {incr j} {
       set centre [expr {($left + $right) / 2}]
       if {$left >= $pad_left && $right <= $pad_right && $bottom <= $y && $top >= $y} {
         lappend feeds [format "%.1f" $centre]
-        dict lappend points $net [list [format "%.1f" $centre] [format "%.1f" $y]]
+        set reach [expr {int(floor(($half - 1.0) / $feed_step))}]
+        for {set k -$reach} {$k <= $reach} {incr k} {
+          set feed_y [expr {$y + $k * $feed_step}]
+          if {$feed_y > max($bottom, $pad_bottom) && $feed_y < min($top, $pad_top)} {
+            dict lappend points $net [list [format "%.1f" $centre] [format "%.1f" $feed_y]]
+          }
+        }
       }
     }
     if {![llength $feeds]} {
@@ -102,6 +114,27 @@ puts "Bump map of [llength $rows] bumps in $map"
 foreach name {VDD VSS} {
   puts "$name: [llength [dict get $points $name]] feed points"
 }
+
+# The feed points as the [power] table's lines, for the sign-off configuration
+set listing [file join [file dirname $map] sources.toml]
+set out [open $listing w]
+foreach name {VDD VSS} {
+  puts $out "sources.$name = \["
+  set line "   "
+  foreach point [lsort -real -index 1 [lsort -real -index 0 [dict get $points $name]]] {
+    lassign $point x y
+    set item [format { ["M9", %5.1f, %5.1f],} $x $y]
+    if {[string length $line] + [string length $item] > 78} {
+      puts $out $line
+      set line "   "
+    }
+    append line $item
+  }
+  puts $out $line
+  puts $out "\]"
+}
+close $out
+puts "Sources for the configuration in $listing"
 
 # -----------------------------------------------------------------------------
 # Sign-off sources
