@@ -67,12 +67,23 @@ set runs {}
 foreach corner $corners {
   set env(PART_SPEF) [file join [lindex [dict get $inputs $part] 1] $corner.spef]
   set env(TOP_SPEF)  [file join [lindex [dict get $inputs $top] 1] $corner.spef]
+  set env(FLAT_SPEF) ""
   foreach name {PART_SPEF TOP_SPEF} {
     if {![file readable $env($name)]} {
       miss "cannot read $env($name), so $corner is timed without parasitics"
       set env(PART_SPEF) ""
       set env(TOP_SPEF)  ""
       break
+    }
+  }
+  if {$env(TOP_SPEF) ne ""} {
+    set stitched [file join $out_dir ${corner}_flat.spef]
+    set stitcher [file join [file dirname [info script]] spef_stitch.py]
+    if {[catch {exec python3 $stitcher $env(TOP_SPEF) $env(PART_SPEF) $part $stitched} text]} {
+      miss "the parasitics of $corner could not be stitched: $text"
+    } else {
+      puts $text
+      set env(FLAT_SPEF) $stitched
     }
   }
   foreach mode $modes {
@@ -109,6 +120,9 @@ foreach run $runs {
   }
   if {[dict exists $results $mode $corner unannotated] && [dict get $results $mode $corner unannotated] > 0} {
     miss "[dict get $results $mode $corner unannotated] drivers have no parasitics in $mode at $corner, see ${mode}_${corner}_unannotated.txt"
+  }
+  if {[dict exists $results $mode $corner loadless]} {
+    puts "note: [dict get $results $mode $corner loadless] drivers in $mode at $corner reach no load, so have nothing to annotate"
   }
 }
 

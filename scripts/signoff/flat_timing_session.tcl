@@ -69,8 +69,12 @@ proc read_parasitics {} {
   }
 }
 
+# The stitched file joins the two halves of every net that crosses a
+# partition's edge, which read_spef -path of each copy would leave split.
 set spefs {}
-if {$env(PART_SPEF) ne "" && $env(TOP_SPEF) ne ""} {
+if {[info exists env(FLAT_SPEF)] && $env(FLAT_SPEF) ne ""} {
+  lappend spefs $env(FLAT_SPEF) ""
+} elseif {$env(PART_SPEF) ne "" && $env(TOP_SPEF) ne ""} {
   foreach instance $copies {
     lappend spefs $env(PART_SPEF) $instance
   }
@@ -113,17 +117,55 @@ if {[info exists env(FLAT_EXTRA_SDC)] && $env(FLAT_EXTRA_SDC) ne ""} {
 read_parasitics
 
 # Drivers without parasitics
+proc reaches_load {name} {
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    return 1
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set others 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $pin] ne $name} {
+      incr others
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_full_name $port] ne $name} {
+      incr others
+    }
+  }
+  return [expr {$others > 0}]
+}
+
 if {[llength $spefs]} {
   set file [file join $out_dir ${mode}_${corner}_unannotated.txt]
   report_parasitic_annotation -report_unannotated > $file
   set channel [open $file]
   set text [read $channel]
   close $channel
+  # A driver that reaches no load has nothing to annotate: the tree
+  # builder's dummy clock loads (clkload*) and the unread inputs.
   set unannotated 0
-  foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $text] {
-    incr unannotated $count
+  set loadless 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    if {[reaches_load $name]} {
+      incr unannotated
+    } else {
+      incr loadless
+    }
   }
   puts "FLAT unannotated $unannotated"
+  puts "FLAT loadless $loadless"
 }
 
 # -----------------------------------------------------------------------------
