@@ -49,11 +49,14 @@ MACROS_lomond_swz := fakeregfile_64x64 fakeram_256x64
 BLOCKS_lomond_swz := swz_part
 PERIOD_lomond_swz := 1000
 
-# The ECO stage's script at each level: eco repairs setup, hold and slew on
-# the routed database; eco_none takes the routed database on unrepaired, for
-# the top, whose repair stopped in the global router (runs/top_backend.rst).
+# The ECO stage's script at each level: eco repairs slew, setup and hold on
+# the routed database with global-route estimates for changed nets. At the
+# top that repair stopped in the global router (runs/top_backend.rst), so
+# eco_incremental estimates changed nets from placement, opens the
+# incremental global route first and legalizes only the cells it changed.
+# eco_none takes the routed database on unrepaired.
 ECO_swz_part      := eco
-ECO_lomond_swz    := eco_none
+ECO_lomond_swz    := eco_incremental
 
 .PHONY: $(STAGES) clean
 

@@ -58,7 +58,8 @@ route: cts
 eco: route
 	@$(STAGE) eco $(OUT)/8_eco.odb \
 	  "$(ECO_SCRIPT) $(HOOKS)/route.tcl $(BACKEND_TCL) \
-	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/8_route.odb \
+	   flow/common/backend_route.tcl flow/common/backend_eco.tcl \
+	   $(SDC_FILES) $(OUT)/8_route.odb \
 	   $(OUT)/8_route.spef $(BLOCK_VIEWS)" \
 	  $(OPENROAD) $(ECO_SCRIPT)
 

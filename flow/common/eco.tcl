@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/backend_timing.tcl
 source $::env(FLOW_DIR)/common/backend_checks.tcl
 source $::env(FLOW_DIR)/common/backend_route.tcl
+source $::env(FLOW_DIR)/common/backend_eco.tcl
 
 set ::clock_tree_built 1
 open_stage 8_route
@@ -60,6 +61,9 @@ foreach net [[ord::get_db_block] getNets] {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# Slew first, by sizing: the global-route estimates that the route stage
+# repaired on left 29 pins over the limit once extracted (route-part-3).
+size_slew_drivers
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 

@@ -1,0 +1,206 @@
+# -----------------------------------------------------------------------------
+# eco_incremental.tcl : hold and setup repair on the routed top
+# -----------------------------------------------------------------------------
+# The routed nets keep their extracted parasitics and the nets that the
+# repair makes or changes take placement estimates, so that the resizer never
+# calls the global router. In run route-top-1 a repair on global-route
+# parasitics stopped in the router (GRT-0013). The incremental global route is
+# opened before the repair, so that it guides every net the repair makes, and
+# only the repair's own cells may move in legalization.
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/backend_timing.tcl
+source $::env(FLOW_DIR)/common/backend_checks.tcl
+source $::env(FLOW_DIR)/common/backend_route.tcl
+source $::env(FLOW_DIR)/common/backend_eco.tcl
+
+set ::clock_tree_built 1
+open_stage 8_route
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# The level sets top_signal_layer, layer_adjustments, hold_margin and
+# route_iterations, as for the route stage.
+source $hook_dir/route.tcl
+
+set_routing_layers \
+  -signal $min_signal_layer-$top_signal_layer \
+  -clock $min_clock_layer-$top_signal_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set edge_blockages [block_macro_edges $macro_names]
+
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -placement
+read_parasitics $level_dir/8_route.spef
+record_slack 8_eco "routed, extracted"
+
+# -----------------------------------------------------------------------------
+# Connections before the repair
+# -----------------------------------------------------------------------------
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set placed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set placed [$inst getName] [[$inst getMaster] getName]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Setup is repaired by sizing and threshold swaps alone. Its rebuffering
+# found no buffered tree for the fill bus drivers (RSZ-0075) and then
+# crashed (signal 11) on the routed top.
+global_route -start_incremental
+size_slew_drivers
+repair_timing -setup -repair_tns 100 -setup_margin 0 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that the repair neither made nor resized stay where they are, so
+# that their nets keep their wires. Where a resized cell finds no room among
+# them (two upsized line_data registers of the fill buffer in the first
+# trial), the cells within reach of the changed ones are freed, and then all.
+set moved {}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend moved $inst
+  }
+}
+
+# Locked cells whose origin lies within free_reach um of a cell that
+# legalization could not place
+set free_reach 3.0
+proc cells_near {names locked} {
+  set reach [expr {round($::free_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set centres {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      lappend centres [$inst getLocation]
+    }
+  }
+  set found {}
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    foreach centre $centres {
+      lassign $centre cx cy
+      if {abs($x - $cx) <= $reach && abs($y - $cy) <= $reach} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# The cells that legalization could not place, from its DPL-0035 lines
+proc legalize {} {
+  set failed {}
+  set ::legalize_log ""
+  if {[catch {tee -variable ::legalize_log {detailed_placement}}]} {
+    foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $::legalize_log] {
+      lappend failed $name
+    }
+    if {![llength $failed]} {
+      set failed {*}
+    }
+  }
+  return $failed
+}
+
+set_placement_padding -global -left 1 -right 1
+set failed [legalize]
+if {[llength $failed]} {
+  set freed [expr {$failed eq "*" ? $locked : [cells_near $failed $locked]}]
+  utl::warn FLW 94 "Legalization left [llength $failed] cells unplaced; [llength $freed] locked cells near them are freed."
+  foreach inst $freed {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength [legalize]]} {
+    utl::warn FLW 95 "Legalization failed again; every cell is freed."
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+set changed {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    lappend changed $net
+  }
+}
+utl::info FLW 92 "The repair changed [llength $changed] nets."
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+
+# -----------------------------------------------------------------------------
+# Route the changed nets
+# -----------------------------------------------------------------------------
+set drc_report $level_dir/reports/eco_drc.rpt
+route_details $drc_report
+remove_blockages $edge_blockages
+
+set antennas [check_antennas -report_file $level_dir/reports/antenna_eco.rpt]
+save_stage 8_eco
+
+# -----------------------------------------------------------------------------
+# Extracted timing and checks
+# -----------------------------------------------------------------------------
+extract_to $level_dir/8_eco.spef
+read_parasitics $level_dir/8_eco.spef
+record_slack 8_eco "repaired, extracted"
+
+read_mode_constraints
+read_parasitics $level_dir/8_eco.spef
+report_stage 8_eco
+
+set markers [route_markers $drc_report]
+if {[llength $markers]} {
+  utl::warn FLW 93 "The ECO route left [join $markers {, }]"
+}
+
+fail_on_faults [concat \
+  [expr {[file exists $drc_report] ? {} : [list "no router report $drc_report"]}] \
+  [unrouted_nets] \
+  [expr {$antennas > 0 ? [list "$antennas antenna violations"] : {}}] \
+  [illegal_placement] \
+  [unconnected_supplies]]
