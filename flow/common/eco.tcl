@@ -61,11 +61,14 @@ foreach net [[ord::get_db_block] getNets] {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Slew first, by sizing: the global-route estimates that the route stage
-# repaired on left 29 pins over the limit once extracted (route-part-3).
-size_slew_drivers
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+
+# Slew last, by sizing: the global-route estimates that the route stage
+# repaired on left 29 pins over the limit once extracted (route-part-3).
+# Before the timing repair, the swapped masters stopped its hold repair
+# (EST-0104, inconsistent parasitics state).
+size_slew_drivers
 
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1

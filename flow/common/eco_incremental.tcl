@@ -67,11 +67,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Setup is repaired by sizing and threshold swaps alone. Its rebuffering
 # found no buffered tree for the fill bus drivers (RSZ-0075) and then
 # crashed (signal 11) on the routed top.
+# Slew is repaired last, by sizing, since swapped masters stop the hold
+# repair (EST-0104) in the partition's ECO.
 global_route -start_incremental
-size_slew_drivers
 repair_timing -setup -repair_tns 100 -setup_margin 0 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+size_slew_drivers
 
 # Cells that the repair neither made nor resized stay where they are, so
 # that their nets keep their wires. Where a resized cell finds no room among

@@ -14,7 +14,8 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # The level sets top_signal_layer, layer_adjustments, global_route_repair,
-# hold_margin and route_iterations.
+# slew_margin, cap_margin, route_setup_margin, hold_margin and
+# route_iterations.
 source $hook_dir/route.tcl
 
 set_routing_layers \
@@ -48,14 +49,22 @@ record_slack 8_route "global route"
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
 if {$global_route_repair} {
-  repair_design
-  repair_timing -setup -repair_tns 100 -setup_margin 0
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
   global_route -start_incremental
   set_placement_padding -global -left 1 -right 1
   detailed_placement
-  global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repaired.rpt
+  # Overflow left here is reported and left to the detailed router. With the
+  # partition's straps at 5.4 um the strict incremental route stopped on
+  # congestion (GRT-0232) after the first global route had cleared it.
+  set repaired_report $level_dir/reports/congestion_repaired.rpt
+  file delete $repaired_report
+  global_route -end_incremental -allow_congestion -congestion_report_file $repaired_report
+  if {[file exists $repaired_report] && [file size $repaired_report] > 0} {
+    utl::warn FLW 86 "The incremental global route left overflow, see $repaired_report"
+  }
 
   global_connect
   estimate_parasitics -global_routing

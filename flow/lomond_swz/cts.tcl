@@ -86,12 +86,13 @@ proc after_clock_tree {} {
   trim_latencies
   size_clock_drivers
 
-  # Scan enable is repaired here with the mode's case analysis lifted, as the
-  # later stages time it. Placement repairs under the case analysis and skips
-  # its 3,648 loads, and the top does not repair at global route, so in run
-  # route-top-1 they had 114.5 ns of slew. The partition's global-route
-  # repair buffers its own.
-  unset_case_analysis [get_ports scan_en]
+  # Scan enable and test mode are repaired here with the mode's case
+  # analysis lifted, as sign-off times them. Placement repairs under the case
+  # analysis and skips their loads, and the top does not repair at global
+  # route, so in run route-top-1 the 3,648 scan enable loads had 114.5 ns of
+  # slew, and in route-top-2 the clock gates' test enables up to 2.49 ns.
+  # The partition's global-route repair buffers its own.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
   repair_design
 }

@@ -16,5 +16,8 @@ set layer_adjustments {M2 0.10 M3 0.20 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # Timing is not repaired on global-route parasitics here. In the crowded cap
 # the incremental reroute after that repair had not ended after 90 minutes.
 set global_route_repair 0
+set slew_margin         25
+set cap_margin          10
+set route_setup_margin  10
 set hold_margin         10
 set route_iterations    20

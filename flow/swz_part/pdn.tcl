@@ -10,17 +10,24 @@
 # wires cross within the network's columns, about 35 um wide as placed, where
 # M3 and M5 give 1,700 upright tracks, so one stage takes 30% of them. A
 # 0.12 um strap with its spacing takes four M5 tracks and its via stacks
-# about as many M3 tracks, so a VDD and VSS pair every 10.8 um takes 3% of
-# the upright tracks, where the stock 5.4 um takes 7%. The M1 and M2 rails
-# between straps then drop about 0.6 mV at 1.25 times peak current, a
-# seventh of the partition's 4.2 mV.
-set m5_pitch 10.8
+# about as many M3 tracks, so a VDD and VSS pair every 5.4 um takes 7% of
+# the upright tracks.
+#
+# At a pitch of 10.8 um (route-part-3) sign-off read 8.8 mV (1.26%) of static
+# drop against 4.2 mV, on M1 rails east of the east bank column. Those rails
+# end at the bank's halo and were fed only from the first strap 9 um east
+# of it, and a root clock buffer sat at their open end. Away from that
+# column the worst was 5.6 mV, on rails between straps. Halving the pitch
+# cuts the open ends to 4 um and the rail drop between straps to a quarter.
+# Routed M5 was 11% used at 10.8 um.
+set m5_pitch 5.4
 
-# The first straps stand 1.3 um into the core, so that the last pair falls
-# 0.9 um inside its east edge. At 2.7 um the last pair stood 10.7 um west of
-# the edge, and sign-off read 1.63% (VDD) and 1.82% (VSS) of static drop at
-# the row output buffers there, against 0.6%.
-set m5_offset 1.3
+# The straps start 0.836 um into the core, so that one pair stands just
+# west of the west bank column's halo, where the row ends of bank 0 and 4's
+# clock buffers would otherwise hang 5.3 um from the pair at 2.2 um (6.0 mV
+# at a trial of the 7_cts database with 1.3 um), and the last pair falls
+# 1.7 um inside the east edge, beside the row output buffers.
+set m5_offset 0.836
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
