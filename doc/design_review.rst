@@ -109,15 +109,16 @@ The findings are listed in the following table.
        M8 and M9 (0.4 ohm a square) takes about 0.4 ohm before vias and M7.
      - high
      - The 2.4% at peak is shared as 1.8% at the top and 0.6% in a
-       partition. Each bump pad is fed at every M9 strap point under it, and
+       partition. Each bump pad feeds every M9 strap under it, and
        each rail has at least a quarter of M8 and M9.
      - IR analysis of the grid of the top with the bump map, recorded in
        the run table, then the sign-off IR check at both levels
-     - sign-off ``ir`` misses at both levels: top 5.03% (VDD) and 4.48%
-       (VSS) against 1.8%, at the fill buffer macros in the cap, with the
-       35 bump points of the map (run route-top-1); partition 1.26% and
-       1.27% against 0.6% (run route-part-3); 7.86% summed at 1.25 times peak
-       (``make ir_margin``), estimates on typical-only macro views
+     - sign-off ``ir``: partition 0.567% (VDD) and 0.578% (VSS) against
+       0.6%, met, with M5 straps every 5.4 um (run route-part-5); top 5.23%
+       and 5.63% against 1.8%, missed, with each pad fed along its length
+       (run route-top-3). M8 and M9 alone drop 4.3% at the cap's north-east
+       corner at the measured 454 mW, 2.4 times the 188 mW planned. Estimates
+       on typical-only macro views.
    * - DR-10 Too few tracks through the bank field
      - The banks block M1 to M4, so up to 576 nets at one cut must cross in
        the 24.8 um that two bank rows leave in a 92 um partition, 516 M4

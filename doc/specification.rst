@@ -810,8 +810,9 @@ the bumps to the M6 pins of the partitions and to the cells of the top, and
 0.70 V the block draws 269 mA, about 18 mA for each of the 15 VDD bumps, so the
 share of the top allows about 0.7 ohm from a bump to the pins of a partition.
 Spreading from a single feed point on M8 and M9, at 0.4 ohm a square, takes
-about 0.4 ohm of that before vias and M7. Each bump pad is therefore fed at
-every M9 strap point under it.
+about 0.4 ohm of that before vias and M7. Each bump pad therefore feeds every
+M9 strap of its rail under it, along the pad's length (modelled as points 2 um
+apart in the sign-off configuration).
 
 10.3 Bumps and grid
 -------------------

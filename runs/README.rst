@@ -137,3 +137,47 @@ The whole sign-off runs that were recorded by the command are in
      - 17,364
      - 152.928 x 507.060 die
      - top_backend.rst, section 2
+   * - route-part-4
+     - swz_part
+     - detailed route (stopped)
+     - +41.4 (global route)
+     - 0
+     - +6.8 (global route)
+     - 0
+     - 163 after 13 rounds
+     - \-
+     - 11,824 core
+     - partition_backend.rst, section 5
+   * - eco-top-trial
+     - lomond_swz
+     - ECO on route-top-2
+     - -92.6
+     - -460.5
+     - -93.3 (SS), -78.7 (FF)
+     - \-
+     - 2
+     - \-
+     - \-
+     - top_backend.rst, section 3.1
+   * - route-part-5
+     - swz_part
+     - GDS, views, sign-off
+     - +21.2 (sign-off)
+     - 0
+     - +6.9
+     - 0
+     - 38 (35 in sign-off)
+     - 25,170
+     - 11,824 core, 45.85% placed
+     - partition_backend.rst, section 6
+   * - route-top-3
+     - lomond_swz
+     - GDS, views, sign-off
+     - -171.5
+     - -935.6
+     - -61.2 (SS), -67.7 (FF)
+     - 0
+     - 0
+     - \-
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 4

@@ -169,3 +169,104 @@ the M5 tracks had added up. Commit 479660f moves all columns west by 0.864 um,
 a whole multiple of the sites' and M5 tracks' common step. Placed with it,
 the partition has 45.8% utilization, setup +111.0 ps and FLOORPLAN PASS. It
 has not been routed yet.
+
+5 Denser M5 straps (route-part-4)
+=================================
+
+The drop of route-part-3 was read node by node from sign-off's
+``ir/VDD.voltage.csv``. Of the 1,567 nodes over 4.2 mV, most lay on the rows
+east of the east bank column (x = 55 to 65 um), where the rails end at the
+banks' halo and were fed only from the first strap 9 um east of it; the worst,
+8.79 mV, was a root clock buffer of the bank clocks at that open end. Away
+from it the worst was 5.6 mV, on rails between straps 10.8 um apart. The M5
+pitch was halved to 5.4 um, the pitch that the specification's section 12
+planned, on the floorplan of commit 479660f.
+
+The first two attempts stopped in the route stage's incremental global route
+after the repair:
+
+.. code-block:: text
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 20% to 8%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+once with the repair's slew and capacitance margins at 25% and 10% (248
+buffers on 20 nets), and once with no margins (170 buffers on 4 nets), while
+the first global route had cleared its overflow in extra rounds. M3 then kept
+back 15% of its tracks in place of 20%, and the incremental route was allowed
+to leave overflow to the detailed router (none was left). The detailed route
+converged slowly, with 8,402, 1,134, 907, 363, 297, 292, 277, 263, 263, 263,
+198, 164 and 163 markers after its first 13 rounds (route-part-3: 0 after 8),
+and was stopped. A static drop run with sign-off's script on its 7_cts
+database (no fill, estimate) read 6.03 mV (0.86%): the 25 nodes over 4.2 mV
+were all on the west edge beside banks 0 and 4, where the pair at 7.7 um fell
+inside the banks' halo and the rows hung 5.3 um from the pair at 2.2 um.
+
+6 Straps beside the west bank column (route-part-5)
+===================================================
+
+The straps now start 0.836 um into the core, so that a pair stands at 7.1 um,
+just west of the west bank column's halo, and the rest move 0.46 um west.
+The same drop run on the new 7_cts database read 3.95 mV (0.56%), with no node
+over 4.2 mV.
+
+``make views LEVEL=swz_part THREADS=8`` in a checkout of the flow of commit
+4e98848 built it from the power grid. Timing per step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      tree built                       106.4       0.0     -54.9  -17949.0     -35.0  -23388.3
+   7_cts      setup and hold repaired           59.3       0.0      23.2       0.0       8.6       0.0
+   8_route    global route                      52.7       0.0      24.3       0.0       7.3       0.0
+   8_route    global route, repaired            46.5       0.0      25.1       0.0     -11.7    -197.2
+   8_route    detailed route, extracted         27.7       0.0      23.1       0.0      -3.8     -10.8
+   8_eco      repaired, extracted               25.4       0.0      26.1       0.0       8.5       0.0
+   9_final    final, extracted                  25.4       0.0      26.1       0.0       8.5       0.0
+
+Global routing had no overflow (M2 38.0%, M3 38.0%, M4 17.8%, M5 11.0%).
+The detailed route's markers fell 8,122, 1,243, 747, 153, 118 and then
+stayed between 106 and 29 for 15 rounds. The ECO stage inserted 127 hold
+buffers, resized 15 drivers for the 31 pins over the slew limit, changed
+1,817 nets, and its route (52 minutes) ended with 38 markers:
+
+.. code-block:: text
+
+   [WARNING FLW-0091] The ECO route left 38 routing markers: Short 19 Lef58SpacingEndOfLine 2 Lef58EolKeepOut 7 {Metal Spacing} 10
+
+Every marker lies within x = 7 to 9.3 um and y = 30 to 36 um, at the
+north-west corner of bank 4, where its top pins reach west on M4 past the
+new pair at 7.04 to 7.35 um (1.3 um from the pin edge), beside the band's
+nets that turn there. The other pin edges keep at least 2.9 um to the
+nearest pair. The fix planned is to stop that pair short of the bank's
+pin rows there, or to keep the pin edges of the west column clear by
+2.5 um; a uniform 5.4 um pitch cannot keep every bank edge both clear and
+within 4 um, since the columns' east and west pin edges fall at other
+phases of the pitch.
+
+``signoff run signoff/swz_part.toml -j 7 --record`` on this build gave SIGNOFF
+FAIL. Slack and IR drop now pass, and their pending rows were stale; the
+misses all but one lie at that corner:
+
+.. code-block:: text
+
+   ir          drop/VDD 0.567 % (at most 0.6), 3.97 mV at a bank 2 clock buffer (37.1, 105.6)
+               drop/VSS 0.578 % (at most 0.6), 4.04 mV at a bank 6 clock buffer (37.1, 3.2)
+   slack       setup +21.2 ps, hold +6.9 ps
+   routing     35 markers, all at x 6.9 to 9.3 um, y 30 to 36.3 um
+   lvs         5 shorts at the same corner
+   drc         M4.AUX.3 (4), M4.S.1 (2), M4.S.2 (2), same corner
+   electrical  1 pin over: hold4047/Y 324.4 ps (at most 320)
+
+Its figures: 90.0 mW, 20,036 timed endpoints, 198,860 um of wire,
+3,521.3 um2 of cells; 25,170 cells, 4,420 flops, 85 SLVT (0.34%). ``make
+clockslew`` read 75.7 ps at SS (80 ps allowed) and ``make utilization``
+45.85% placed.
+
+A repair of the corner on the ECO database was tried by hand and not kept:
+the pair was cut out of the window x = 6.5 to 8.5 um, y = 28 to 37.5 um
+with its vias from M2 to M6 (111 shapes), the one slew driver was resized,
+and the 138 nets named in the ECO's markers or with a cell in the window
+were routed again. Its route went 570, 182, 125, 86, 58 and 57 markers in
+six rounds of about four minutes each and was stopped. The next run should
+keep the west column's pin edge 2.5 um clear of any pair in the grid itself.

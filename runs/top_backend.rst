@@ -175,3 +175,172 @@ four partitions, 25,010 timed endpoints, 467,744 um of wire. ``make
 clockslew`` read 284.2 ps of clock slew at SS at wire buffer inputs (275.2 at
 FF), and ``make scanshift`` shifted all 37 chains (21,328 flops) of the
 final netlists, its broken copy failing as it must.
+
+3 ECO stage and static drop on route-top-2
+==========================================
+
+3.1 ECO stage
+-------------
+
+``flow/common/eco_incremental.tcl`` was run by hand (six threads) on the
+routed database of route-top-2. It keeps the extracted parasitics of the
+routed nets, estimates the nets that the repair changes from placement, and
+opens the incremental global route before the repair, so that the resizer
+never calls the global router. The first trial stopped in the setup repair's
+rebuffering:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _08741_/Y
+   Signal 11 received
+
+so setup is repaired by sizing and threshold swaps alone. In the second
+trial legalization could not place two upsized ``line_data`` registers among
+the locked cells (DPL-0036); the script now frees the locked cells within
+3 um of the cells that legalization names and tries again, and only then all
+cells (a first version freed 12,934 cells and changed 8,407 nets). The third
+trial ran to the end in about 45 minutes:
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   8_eco      routed, extracted               -267.4   -3713.3    -126.2   -1470.3     -79.0   -2035.4
+   8_eco      repaired, extracted              -92.6    -460.5     -93.3    -278.9     -78.7    -578.4
+
+Sizing resized 160 cells (87 up, 73 threshold swaps) and the fill bus paths
+came within the clock; hold repair inserted 223 buffers. Legalization freed
+63 locked cells, the repair changed 1,156 nets, and the ECO route left the
+same 2 spacing markers at partition 0's west edge. The worst remaining paths
+are the interface paths of section 1.3, ``cmd_data`` to the store macros'
+address: setup -94.3 ps at SS and hold -63.1 ps at FF on the same path. This
+trial ran without the slew sizing step (``flow/common/backend_eco.tcl``),
+which the committed script runs first. The script is the top's ECO stage
+from commit 506bedd.
+
+3.2 Static drop
+---------------
+
+With one feed point per M9 strap at the bump's centre line, route-top-2 had
+up to 17.8 mA in the single M9 segment next to each point. A 16 um pad
+spreads that current over its own length, so ``scripts/bumps.tcl`` now feeds
+each strap under a pad at 2 um steps along the pad (245 points a rail in
+place of 35). ``signoff run --only ir`` on route-top-2 then read:
+
+.. code-block:: text
+
+   fail drop/VDD: 5.2314 % (at most 1.8), 36.6 mV at u_fill_buffer.g_slice[7].u_rf.u_macro (140.152, 486.96)
+   fail drop/VSS: 5.6291 % (at most 1.8), 39.4 mV at u_part_0 (92.448, 411.75)
+
+(6.29% and 7.17% before). The drop of each layer was read from the solver's
+heat map, with the sign-off command's script and sources, in an offscreen
+GUI session. The largest drops on VDD (mV):
+
+.. code-block:: text
+
+   Layer   worst   where
+   M9       30.3   north-east corner of the cap, x 130 to 140 um, y 500 to 507 um
+   M8       30.3   same
+   M7       31.4   same
+   M6       35.2   partition 0's pins, x 90 to 100 um
+   M1       34.8   north-east corner of the cap
+
+So most of the drop is in the M8 and M9 straps, which already cover 62.5% of
+both layers (2.0 um straps every 3.2 um, the widest M8 that the rules
+allow). The cap's north-east corner lies 32 um past the last bump row and is
+fed by VDD bumps 64 um and 50 um away. Over the partitions M9 drops 14 to 17
+mV along x = 60 to 100 um. The solver feeds each partition's current (about
+128 mA) into the top's grid at the middle (x = 92.448 um) of each of the
+partition's M6 supply pins, so that 4 to 6 mA flows along 2.4 um of a
+0.288 um M6 pin to the nearest M7 strap, about 13 mV there, and all four
+partitions' current crosses M8 and M9 to that one column. The partition's
+cells draw the same current across its whole width, so this part of the
+figure is pessimistic; it is not measured otherwise here.
+
+At this power (453.7 mW on 77,544 um2, 5.9 W/mm2) and this bump map, M8 and
+M9 alone drop 4.3% at the cap's corner, more than twice the 1.8% allowed.
+A wider M7 grid would add a third lateral layer of the same 0.4 ohm a square,
+about a third less drop at best; a top-level redistribution layer or a denser
+bump map would be needed to reach the limit. This is recorded as open.
+
+3.3 Flat timing
+---------------
+
+``make flat_timing`` on route-top-2 with route-part-3 had left 6,360 drivers
+without full parasitics. Their lists showed two causes. 1,977 drivers reach
+no load at all (the tree builder's dummy clock loads, ``clkload*``, and the
+44 unread inputs), so they have nothing to annotate. The other 4,383 were
+partially annotated, every one on a net that crosses a partition's edge
+(the partitions' input hold buffers and output buffers, and the top's
+drivers of partition pins). OpenSTA keeps one parasitic network for such a
+net, under its top-level name, and each ``read_spef -path`` of a copy
+replaced the half that the top's file had given, or the reverse.
+``scripts/signoff/spef_stitch.py`` now writes one SPEF for the flat design,
+with the partition's half of each of the 4,388 crossing nets joined to the
+top's at the partition pin. With it:
+
+.. code-block:: text
+
+   note: 1977 drivers in func at SS reach no load, so have nothing to annotate
+   mode   corner  setup WNS   setup TNS  failing   hold WNS    hold TNS  failing  top setup   top hold
+   func   SS         -0.267      -5.676      181     -0.126      -0.662       24     -0.267     -0.126
+   func   FF              -           -        -     -0.075      -1.496      136      0.115     -0.075
+   shift  SS          0.582       0.000        0     -0.126      -0.662       24      0.582     -0.126
+   shift  FF              -           -        -     -0.075      -1.496      136      0.783     -0.075
+
+The flat run finds the same worst paths as the top alone, all in the top, so
+the check now fails on timing alone.
+
+4 Third full run (route-top-3)
+==============================
+
+``make views LEVEL=lomond_swz THREADS=7`` with the flow of commit 4e98848
+took the top to its views, on the partition of run route-part-3 (the
+partition of route-part-5 was still in its ECO stage, and route-part-3's
+stages were kept with ``BLOCK_STAGE=synth``). It has the ECO stage of
+section 3.1 with slew sizing after the timing repair, the test enable
+buffered after the tree, and the pads fed along their length. Timing per
+step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      setup and hold repaired          -43.6    -423.0     -37.3     -65.3     -49.5    -125.7
+   8_route    global route                    -142.9    -901.8     -70.4    -547.8     -68.0    -670.9
+   8_route    detailed route, extracted       -345.8   -3577.5    -116.6   -1707.2    -108.1   -2139.2
+   8_eco      repaired, extracted             -171.5    -935.6     -92.1    -592.7     -76.6    -516.0
+   9_final    final, extracted                -171.5    -935.6     -92.1    -592.7     -76.6    -516.0
+
+The route took 35 minutes and ended with 0 markers, and so did the ECO's
+(24 minutes, 1,146 nets changed). The ECO resized 133 cells for setup,
+inserted 20 hold buffers, and stepped up 78, 29 and 21 drivers in its three
+slew rounds, 21 pins still over after the last.
+
+``signoff run signoff/lomond_swz.toml -j 7 --record`` gave SIGNOFF FAIL
+with 23 checks passed; structure, routing, lvs and drc among them. The
+unread inputs are listed, the clock gates' test enables are within the slew
+limit and the two routing markers are gone. The misses:
+
+.. code-block:: text
+
+   slack       setup -171.5 ps (fill bus, line_data[372] to u_dispatch_3.wr_data[372])
+               hold -61.2 ps at SS, -67.7 ps at FF (cmd_data[7] to the store's address)
+   electrical  24 pins over at SS, worst _08752_/A 612.7 ps, on the fill bus
+   clocks      port skew 171.0 ps at SS (u_dispatch_2.flush 911.8 ps, mean 740.8 ps)
+   ir          VDD 5.23%, VSS 5.63% (section 3.2)
+   levels      the partition's run (route-part-3) is not a pass
+
+Figures: 453.8 mW with the four partitions, 25,010 timed endpoints,
+469,647 um of wire. ``make clockslew`` read 352.4 ps at SS at the input of
+a wire buffer (``wire9148``), the same two clock nets as before: six
+``line_data`` registers in the east strip beside partition 0 are clocked
+over 121 um from a buffer in the spine, across the partition, where no row
+can hold a repeater. ``make slvt_share`` read 1.43% at the top and 0.56%
+overall.
+
+The fill bus misses setup because its launch registers' clock comes late
+(the ``line_data`` group reaches 1,068 ps with derate, the dispatch
+registers of partition 3 672 ps) and because sizing alone cannot repeat its
+long nets; the global-route repair that would buffer them is off at the top,
+where its incremental reroute had not ended after 90 minutes. Keeping the fill buffer's registers out of the east strip,
+a repeater plan for the fill bus and a trunk for the clock down the spine
+are the next steps.

@@ -11,28 +11,33 @@ and an APB3 port. The implementation is ASAP7, with 42 SRAM macros.
 
 ![swz_part routed](doc/images/swz_part_routed.png)
 
-The routed partition of run `route-part-3` (M5 and M6 over the eight banks),
-drawn by `scripts/layout_png.py` from its final DEF; the routed top of run
-`route-top-2` is `doc/images/lomond_swz_routed.png`. Both pictures are
-generated files, made by the final stage (`make final`).
+The routed partition of run `route-part-5` (M5 straps every 5.4 um and M6
+over the eight banks), drawn by `scripts/layout_png.py` from its final DEF;
+the routed top of run `route-top-3` is `doc/images/lomond_swz_routed.png`.
+Both pictures are generated files, made by the final stage (`make final`).
 
 ## Status
 
 Lomond-swz is **not signed off**. Both levels have been taken to GDS and
-through whole runs of the sign-off command in one build; neither run is a
-SIGNOFF PASS. The partition (run `route-part-3`, flow of commit 0a60ca8)
-passes 22 of the command's checks and misses setup by 1.5 ps on one scan
-input path, slew on 29 scan-chain pins and static IR drop (1.26% against
-0.6%). The top (run `route-top-2`, flow of commit f34c98b, on that
-partition's views) passes 22 checks, drc and lvs among them, and misses
-timing (setup -267 ps on the fill bus, hold -126 ps), clock port skew, slew
-at the clock gates' test enables, IR drop, two routing markers and the
-unread-input list; its ECO stage takes the routed database on unrepaired,
-because the repair stopped in the global router. Every open item stands in
-`signoff/pending` with its figure. Commit 479660f then moved the
-partition's bank columns 0.864 um west, back inside the west half that the
-floorplan check holds them to; no routed run has been made with it yet. The
-runs are recorded in `runs/` (`partition_backend.rst`, `top_backend.rst`,
+through whole runs of the sign-off command; neither run is a SIGNOFF PASS.
+
+The partition (run `route-part-5`, flow of commit 4e98848) now meets setup
+(+21.2 ps), hold (+6.9 ps) and static IR drop (0.567% VDD, 0.578% VSS
+against 0.6%) at sign-off. Its misses are one cluster of 35 router markers
+at bank 4's north-west corner, where a strap pair stands 1.3 um from the
+bank's pin edge (with the routing, LVS and DRC checks that read the same
+shapes), and one hold buffer's output 4.4 ps over the slew limit. A repair of
+that corner on the routed database did not converge and was not kept.
+
+The top (run `route-top-3`, flow of commit 4e98848) was built on the views
+of the earlier partition run `route-part-3`, since `route-part-5` was not
+ready in time. It passes 23 checks, structure, routing, drc and lvs among
+them. Its new ECO stage took setup from -345.8 to -171.5 ps; the top still
+misses setup on the fill bus, hold on the command-to-store interface path,
+slew on the fill bus, clock port skew, static IR drop (5.23% and 5.63%
+against 1.8%, runs/top_backend.rst section 3.2 reads the cause) and the
+levels check. Every open item stands in `signoff/pending` with its figure.
+The runs are recorded in `runs/` (`partition_backend.rst`, `top_backend.rst`,
 and the command's own record, `runs/signoff.csv`). RTL freeze is declared
 below.
 
@@ -44,25 +49,28 @@ following table.
 | Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check, 009af6d | met on RTL |
 | Latency, read issue to row output | at most 10 cycles | 9 cycles for every op | bench `test=latency`, 009af6d | met on RTL |
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, 009af6d | met on RTL |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition -1.5 ps (one scan input path); top -267.4 ps (fill bus) | sign-off slack, route-part-3 (0a60ca8), route-top-2 (f34c98b) | open |
-| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.9 ps; top -126.2 ps (SS), -74.7 ps (FF) | same | open at the top |
-| Clock-path slew | at most 80 ps | partition 58.8 ps (SS); top 284.2 ps at wire buffers | `make clockslew`, route-part-3 and route-top-2 | open at the top |
-| SLVT share | at most 35% | partition 0.40%, top 1.19%, overall 0.52% | `make slvt_share`, route-part-3 and route-top-2 | met |
-| Partition utilization | 46% placed | 45.86% placed, 49.3% after tree and repairs | `make utilization`, route-part-3 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +21.2 ps; top -171.5 ps (fill bus) | sign-off slack, route-part-5 and route-top-3 (4e98848) | met in the partition, open at the top |
+| Hold at FF and SS, 8 ps | WNS >= 0 | partition +6.9 ps; top -61.2 ps (SS), -67.7 ps (FF), command to store address | same | open at the top |
+| Clock-path slew | at most 80 ps | partition 75.7 ps (SS); top 352.4 ps at a wire buffer | `make clockslew`, route-part-5 and route-top-3 | open at the top |
+| SLVT share | at most 35% | partition 0.40% (route-part-3; 85 of 25,170 cells, 0.34%, in route-part-5's final database), top 1.43%, overall 0.56% | `make slvt_share` on route-part-3 and route-top-3 | met |
+| Partition utilization | 46% placed | 45.85% placed | `make utilization`, route-part-5 | met |
 | Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-2 | met |
 | Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
 | Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized a partition, 8,651 top; 25,084 routed a partition | sign-off figures | short, no logic added |
-| Static IR at 1.25 x peak | at most 3% per rail | 9.43% VDD, 10.55% VSS | `make ir_margin` on the sign-off drops of route-part-3 and route-top-2 | open |
+| Static IR at 1.25 x peak | at most 3% per rail | partition 0.57% VDD, 0.58% VSS at peak (its 0.6% share met); 8.11% and 8.62% summed with route-part-3 | sign-off ir of route-part-5, `make ir_margin` on route-part-3 and route-top-3 | open at the top |
 | Idle standard-cell power | at most 15% of full load | 4.85% (5.20 mW idle, 107.1 mW peak, standard cells) | `make idle_power` on route-part-3 and route-top-2 | met |
 | Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-2 and route-top-2 | met |
-| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed | `make bumps`, route-top-2 | met |
+| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-3 | met |
 | Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order` | met |
 | Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run` | met |
 
 Timing, power and IR figures rest on typical-only views of the SRAM macros,
 and the top's on the partition's timing views, so they are estimates. The
-partition's scan shift figure is from `route-part-2`; the other partition
-figures are from `route-part-3`, under the top of `route-top-2`.
+idle power and scan shift figures were not measured again in this round:
+they are from `route-top-2` with `route-part-3` (scan shift of the partition
+from `route-part-2`). Flat timing (`make flat_timing`, route-top-3 with
+route-part-3, parasitics stitched at the partition pins) finds the top's own
+worst paths, -171.5 ps setup and -67.2 ps hold.
 
 ## RTL freeze
 
