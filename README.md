@@ -58,17 +58,16 @@ following table.
 | Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
 | Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized a partition, 8,651 top; 25,084 routed a partition | sign-off figures | short, no logic added |
 | Static IR at 1.25 x peak | at most 3% per rail | partition 0.57% VDD, 0.58% VSS at peak (its 0.6% share met); 8.11% and 8.62% summed with route-part-3 | sign-off ir of route-part-5, `make ir_margin` on route-part-3 and route-top-3 | open at the top |
-| Idle standard-cell power | at most 15% of full load | 4.85% (5.20 mW idle, 107.1 mW peak, standard cells) | `make idle_power` on route-part-3 and route-top-2 | met |
-| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-2 and route-top-2 | met |
+| Idle standard-cell power | at most 15% of full load | 4.84% (5.19 mW idle, 107.3 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-5 and route-top-3 | met |
+| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-5 and route-top-3 | met |
 | Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-3 | met |
 | Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order` | met |
 | Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run` | met |
 
 Timing, power and IR figures rest on typical-only views of the SRAM macros,
-and the top's on the partition's timing views, so they are estimates. The
-idle power and scan shift figures were not measured again in this round:
-they are from `route-top-2` with `route-part-3` (scan shift of the partition
-from `route-part-2`). Flat timing (`make flat_timing`, route-top-3 with
+and the top's on the partition's timing views, so they are estimates. The idle
+power and scan shift runs read the final netlists of `route-part-5` and
+`route-top-3`, whose top was placed around `route-part-3`'s views. Flat timing (`make flat_timing`, route-top-3 with
 route-part-3, parasitics stitched at the partition pins) finds the top's own
 worst paths, -171.5 ps setup and -67.2 ps hold.
 
