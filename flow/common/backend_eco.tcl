@@ -47,7 +47,16 @@ proc dont_use_master {name} {
 # The driver of each pin over its slew limit steps up one size, for up to
 # three rounds. Sizing keeps every net's pins, so only the resized cells'
 # nets are routed again. Returns the number of cells resized.
+#
+# The pins are judged against eco_slew_limit, below the kit's 320 ps: in
+# run route-part-5 a hold buffer that this repair left at 318 ps on the
+# global-route estimate read 324.4 ps once routed and extracted. The kit's
+# limit stands again afterwards.
+set ::kit_max_transition 320
+set ::eco_slew_limit     300
+
 proc size_slew_drivers {} {
+  set_max_transition $::eco_slew_limit [current_design]
   set resized 0
   for {set round 0} {$round < 3} {incr round} {
     set pins [slew_violators]
@@ -79,5 +88,6 @@ proc size_slew_drivers {} {
       break
     }
   }
+  set_max_transition $::kit_max_transition [current_design]
   return $resized
 }

@@ -15,6 +15,11 @@ source $hook_dir/pdn.tcl
 
 pdngen
 
+# A level may edit the generated grid.
+if {[info procs pdn_after] ne ""} {
+  pdn_after
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

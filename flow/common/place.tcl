@@ -49,7 +49,11 @@ remove_scan_hold
 # -----------------------------------------------------------------------------
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+# A level may add repair_design options (place_repair_options).
+if {![info exists place_repair_options]} {
+  set place_repair_options {}
+}
+repair_design {*}$place_repair_options
 repair_tie_fanout -separation 1 $tie_high_cell/H
 repair_tie_fanout -separation 1 $tie_low_cell/L
 

@@ -182,3 +182,57 @@ dict for {index part} [instances_of $part_master] {
   utl::info FLW 133 [format "Interface group %d: %d cells, %.0f um2, fenced %.3f um wide" \
     $index [llength $members] $area $width]
 }
+
+# -----------------------------------------------------------------------------
+# Line registers
+# -----------------------------------------------------------------------------
+# The fill buffer's 512 line registers take the macros' read data and drive
+# the fill bus to the four interface groups. Left free in run route-top-3,
+# the placer pulled them down the spine as far as partition 1 and 18 of them
+# into the east strip beside partition 0: their clock came over 121 um
+# across the partition (352.4 ps of clock slew at SS) and arrived at up to
+# 1,068 ps against 672 ps at partition 3's dispatch registers, which cost the
+# fill bus its setup (-171.5 ps). They are fenced into the bands below the
+# fill buffer's macros, as the plan places them, where they need 5.6 of the
+# 12 rows with their padding.
+set line_registers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_fill_buffer.line_data*} [$inst getName]] &&
+      [string match {SDF*} [[$inst getMaster] getName]]} {
+    lappend line_registers $inst
+  }
+}
+if {[llength $line_registers] != 512} {
+  utl::error FLW 135 "Expected 512 line registers, found [llength $line_registers]"
+}
+set core [$block getCoreArea]
+set fill_low   [$core yMax]
+set store_east [$core xMin]
+set north_part [$core yMin]
+dict for {index inst} [instances_of $fill_master] {
+  set fill_low [expr {min($fill_low, [[$inst getBBox] yMin])}]
+}
+dict for {index inst} [instances_of $store_master] {
+  set store_east [expr {max($store_east, [[$inst getBBox] xMax])}]
+}
+dict for {index inst} [instances_of $part_master] {
+  set north_part [expr {max($north_part, [[$inst getBBox] yMax])}]
+}
+set band_low  [dbu [band_above [um [expr {$north_part + $halo_x}]]]]
+
+set region [odb::dbRegion_create $block line_registers]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {$store_east + $halo_x}] $band_low [$core xMax] $fill_low
+set group [odb::dbGroup_create $region line_registers]
+foreach inst $line_registers {
+  $group addInst $inst
+}
+utl::info FLW 136 [format "Line registers fenced in x %.3f to %.3f um, y %.3f to %.3f um" \
+  [um [expr {$store_east + $halo_x}]] [um [$core xMax]] [um $band_low] [um $fill_low]]
+
+# The fill bus runs up to 520 um from the cap to partition 3's interface
+# group. In run route-top-3 its far inputs had up to 612.7 ps of slew once
+# routed (24 pins over 320 ps), which sizing in the ECO could not reach, and
+# the top repairs nothing at global route. Placement repair therefore
+# breaks wires at 100 um and keeps 20% of slew and capacitance in hand.
+set place_repair_options {-max_wire_length 100 -slew_margin 20 -cap_margin 20}
