@@ -270,3 +270,41 @@ and the 138 nets named in the ECO's markers or with a cell in the window
 were routed again. Its route went 570, 182, 125, 86, 58 and 57 markers in
 six rounds of about four minutes each and was stopped. The next run should
 keep the west column's pin edge 2.5 um clear of any pair in the grid itself.
+
+7 West pair moved off the bank pins (route-part-6)
+==================================================
+
+``flow/swz_part/pdn.tcl`` now edits the generated grid: beside banks 0 and
+4, and 5.4 um past them into the band, the west channel's pair and its via
+stacks from M2 to M6 move 34 M5 tracks (1.632 um) west, to 5.41 to 5.72 um,
+2.9 um from the banks' pin edge (1,246 shapes). Between the rows the pair
+keeps its place. The ECO's slew sizing now aims at 300 ps, below the kit's
+320 ps, since the one pin over in route-part-5 had read 318 ps on the
+global-route estimate and 324.4 ps once routed.
+
+``make views LEVEL=swz_part THREADS=8`` with the flow of commit 24df60f,
+from the power grid. Timing per step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      setup and hold repaired           68.1       0.0      22.3       0.0       6.7       0.0
+   8_route    global route, repaired            48.1       0.0      24.5       0.0       7.0       0.0
+   8_route    detailed route, extracted         32.9       0.0      25.4       0.0       8.1       0.0
+
+Global routing had no overflow (M2 38.7%, M3 38.5%, M4 17.6%, M5 10.3%).
+The detailed route (48 minutes) fell 8,031, 1,317, 822, 191, 132 and then
+slowly to 34 markers after 20 rounds. The pair is no longer among them, but
+every marker still lies at bank 4's north-west corner (x 8.0 to 9.2 um,
+y 34.3 to 36.5 um): shorts, end-of-line and cut spacing between the bank's
+read data (``bank_data[256]`` to ``[280]``), the write data of banks 4 and 5,
+and the nets of cells placed at the corner. Bank 4's first read-data pin is
+48 nm below its top edge, and all 64 leave the west edge and turn there into
+the band. Within 2.5 um of that corner the database held two BUFx12f tree
+buffers (``clkbuf_2_0_0``, ``clkbuf_2_1_0``), three leaf buffers, input
+buffers and a dozen write-data registers: the mouth blockage is soft, so it
+binds global placement only, not the tree builder or the legalizer.
+
+The ECO stage (40 hold buffers, 13 drivers resized for 33 pins over 300 ps,
+626 nets changed) was stopped in its route at 53 markers, since the cause
+was then known; this run has no final database.

@@ -175,3 +175,36 @@ foreach {left right} $mouths {
       [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
   }
 }
+
+# -----------------------------------------------------------------------------
+# West column corners
+# -----------------------------------------------------------------------------
+# Every marker of the partition's routes route-part-5 and route-part-6 lay
+# within 2.2 um of bank 4's north-west corner, where its 64 read-data pins
+# and its write pins, all on the west edge, turn from the west channel into
+# the band. The tree builder and the repairs, which the soft mouth blockage
+# does not bind, had put two BUFx12f tree buffers, leaf buffers, input
+# buffers and write-data registers within 1 um of that corner (route-part-6).
+# Hard placement blockages 2.16 um (8 rows) deep on each side of the band
+# facing corners of banks 0 and 4 keep the turning wires' room free. In the
+# channel they stop 0.216 um short of the halo, where the rows' end caps
+# stand; the band's rows run through.
+set corner_keep [expr {round(2.16 * $dbu)}]
+set cap_clear   [expr {round(0.216 * $dbu)}]
+set halo_y      [expr {round([lindex $macro_halo 1] * $dbu)}]
+set halo_x      [expr {round([lindex $macro_halo 0] * $dbu)}]
+set west_edge   [lindex $column_x 0]
+set west_x      [expr {$west_edge - $halo_x - $corner_keep}]
+set channel_x   [expr {$west_edge - $halo_x - $cap_clear}]
+set band_x      [expr {$west_edge + $corner_keep}]
+set row_origin  [$core yMin]
+# Row edges just outside each row's halo, on the band's side
+set south_edge [expr {$row_origin + (($south_top + $halo_y - $row_origin + $row_step - 1) / $row_step) * $row_step}]
+set north_edge [expr {$row_origin + (($north_bottom - $halo_y - $row_origin) / $row_step) * $row_step}]
+foreach box [list \
+  [list $west_x [expr {$south_top - $corner_keep}] $channel_x $south_edge] \
+  [list $west_x $south_edge $band_x [expr {$south_edge + $corner_keep}]] \
+  [list $west_x [expr {$north_edge - $corner_keep}] $band_x $north_edge] \
+  [list $west_x $north_edge $channel_x [expr {$north_bottom + $corner_keep}]]] {
+  create_blockage -region [lmap value $box {expr {double($value) / $dbu}}]
+}
