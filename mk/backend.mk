@@ -7,13 +7,13 @@
 #                             level above reads them
 # make clockslew              clock pin slew on every final layout
 
-BACKEND_STAGES := cts route eco final views
+BACKEND_STAGES := cts route eco patch final views
 
 .PHONY: $(BACKEND_STAGES) clockslew
 
 ifeq ($(LEVEL),)
 
-cts route eco clockslew:
+cts route eco patch clockslew:
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory $@ LEVEL=$$level || exit 1; \
 	done
@@ -63,10 +63,19 @@ eco: route
 	   $(OUT)/8_route.spef $(BLOCK_VIEWS)" \
 	  $(OPENROAD) $(ECO_SCRIPT)
 
+# The nets at the ECO route's last markers are routed again; with none, the
+# database passes through.
+patch: eco
+	@$(STAGE) patch $(OUT)/8_patch.odb \
+	  "flow/common/patch.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
+	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/8_eco.odb \
+	   $(OUT)/reports/eco_drc.rpt $(BLOCK_VIEWS)" \
+	  $(OPENROAD) flow/common/patch.tcl
+
 # The kit's SRAM models have no layout, so their cells stay empty.
-final: eco
+final: patch
 	@$(STAGE) final $(OUT)/final.odb \
-	  "flow/common/finish.tcl $(BACKEND_TCL) $(SDC_FILES) $(OUT)/8_eco.odb \
+	  "flow/common/finish.tcl $(BACKEND_TCL) $(SDC_FILES) $(OUT)/8_patch.odb \
 	   $(BLOCK_VIEWS)" \
 	  $(OPENROAD) flow/common/finish.tcl
 	@$(STAGE) gds $(OUT)/final.gds \

@@ -308,3 +308,48 @@ binds global placement only, not the tree builder or the legalizer.
 The ECO stage (40 hold buffers, 13 drivers resized for 33 pins over 300 ps,
 626 nets changed) was stopped in its route at 53 markers, since the cause
 was then known; this run has no final database.
+
+8 Corners kept clear (route-part-7)
+===================================
+
+``flow/swz_part/macros.tcl`` now puts hard placement blockages 2.16 um deep
+on both sides of the band-facing corners of banks 0 and 4 (stopping
+0.216 um short of the halo in the channel, where the rows' end caps stand;
+a first version that covered them failed legalization's row check, DPL-0033,
+and was stopped at placement). ``make views LEVEL=swz_part THREADS=8`` with
+the flow of commit 5af1461, in a checkout of its own, from the macros;
+its build folder was then copied into ``build/swz_part`` and every stage up
+to the ECO read as up to date there. Timing per step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      setup and hold repaired           56.9       0.0      26.7       0.0       8.7       0.0
+   8_route    global route, repaired            41.8       0.0      25.1       0.0       8.8       0.0
+   8_route    detailed route, extracted         40.5       0.0      23.0       0.0       6.4       0.0
+   8_eco      repaired, extracted               40.0       0.0      30.3       0.0      10.0       0.0
+   9_final    final, extracted                  40.0       0.0      30.3       0.0      10.0       0.0
+
+Global routing had no overflow (M2 38.4%, M3 39.0%, M4 17.6%, M5 9.8%). The
+detailed route fell 7,869, 1,050, 760, 95, 64 and 52, and then to 7
+markers after 20 rounds (34 in route-part-6). The ECO inserted 37 hold
+buffers and resized 7 drivers for 17 pins over 300 ps, changed 551 nets,
+and its route (25 minutes) fell 889, 115, 89 and 8, and stayed at 7:
+
+.. code-block:: text
+
+   Short          VSS, net4148 (hold buffer to bank 4's wdata_in[2])   M4  (8.688, 30.768) - (9.155, 30.792)
+   Short          _00613_, net4561                                      M2  (8.563, 34.704) - (8.807, 34.722)
+   Short          net4561, net4849                                      M3  (8.568, 34.699) - (8.586, 34.736)
+   Short          _00654_, VDD                                          M4  (8.688, 34.224) - (9.203, 34.248)
+   Metal Spacing  bank 4's obstruction, bank_data[257]                  M5  (8.616, 34.453) - (8.640, 34.680)
+
+(each M4 short is reported twice, against the supply bar and against the
+macro). Every one is still at bank 4's west edge, and three are M4 wires
+that reach 0.5 um into the bank past a pin. The final database has
+25,038 cells, 80 SLVT (0.3%).
+
+A patch stage (``flow/common/patch.tcl``) now follows the ECO: it takes the
+nets named in each marker of the ECO route, and the nets of every cell
+within 1 um of it, off their wires and routes them again, up to three
+times while markers remain; with no marker the database passes through.

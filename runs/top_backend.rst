@@ -344,3 +344,54 @@ long nets; the global-route repair that would buffer them is off at the top,
 where its incremental reroute had not ended after 90 minutes. Keeping the fill buffer's registers out of the east strip,
 a repeater plan for the fill bus and a trunk for the clock down the spine
 are the next steps.
+
+5 Line registers in the cap (route-top-4)
+=========================================
+
+Two changes from route-top-3, both in the top's placement hook
+(``flow/lomond_swz/place.tcl``):
+
+- the fill buffer's 512 line registers are fenced into the bands below the
+  fill buffer's macros (x 18.664 to 152.064 um, y 468.720 to 473.040 um),
+  where the plan puts them; route-top-3 had them down the spine as far as
+  partition 1 and 18 in the east strip;
+- placement repair breaks wires at 100 um and keeps 20% of slew and
+  capacitance in hand (``place_repair_options``), for the fill bus.
+
+``make views LEVEL=lomond_swz THREADS=6 BLOCK_STAGE=synth`` with the flow of
+commit 24df60f, in a build folder of its own, built it from synthesis on
+the views of route-part-5 (the partition run of section 6 of
+``partition_backend.rst``) while the partition's next run was routing; its
+results were then copied into ``build/lomond_swz``. Timing per step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      tree built                      -183.9   -4361.5    -152.2  -44526.2     -99.6  -41258.0
+   7_cts      setup and hold repaired          -71.0    -993.5      -8.5     -16.7      -8.1     -25.2
+   8_route    global route                    -105.4   -3930.2     -36.2    -112.9     -36.0    -387.9
+   8_route    detailed route, extracted       -132.9   -5587.4     -41.7   -1043.4     -41.1   -1795.6
+   8_eco      repaired, extracted             -130.8   -1962.4     -13.3     -39.3     -17.7     -80.2
+   9_final    final, extracted                -130.8   -1962.4     -13.3     -39.3     -17.7     -80.2
+
+Global routing had no overflow (M3 31.7%, M5 27.7%, M7 11.5% used). The
+route took 36 minutes and left 1 marker; the ECO resized 315 cells for
+setup (111 up, 204 threshold swaps), inserted 34 hold buffers and stepped
+up 47 drivers for 118 pins over 300 ps, and its route left 1 spacing
+marker. At the tree the line registers' clock came at 817 ps against 693 ps
+at partition 3's dispatch registers (1,068 against 672 ps in route-top-3),
+and the fill bus to partition 3 had 231 ps to spare on placement
+estimates; it is no longer among the worst paths.
+
+``make clockslew LEVEL=lomond_swz`` now reads 70.6 ps at SS, 67.3 at TT and
+68.1 at FF in both modes, within 80 ps (352.4 ps in route-top-3).
+
+The worst setup path is now the interface path of section 1.3,
+``fill_valid`` to the fill buffer's level register (-130.8 ps): 550 ps of
+input budget from the mean clock arrival (861.7 ps with derate) and 323 ps
+of logic, captured by a register in the spine (22.0, 394.5 um) whose clock
+comes at 658.9 ps, 203 ps before the mean, although the tree stage had
+given it seven trim buffers; the trim was set on placement estimates and
+the rest of the tree grew more once routed. Hold misses by -17.7 ps at FF
+on ``cmd_data[7]`` to the store's address and by up to -10.8 ps on two
+register-to-register paths between the fill bus registers.

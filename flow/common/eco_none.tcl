@@ -11,5 +11,7 @@ set ::clock_tree_built 1
 open_stage 8_route
 save_stage 8_eco
 file copy -force $level_dir/8_route.spef $level_dir/8_eco.spef
+# The patch stage reads the route's markers as the ECO's.
+file copy -force $level_dir/reports/route_drc.rpt $level_dir/reports/eco_drc.rpt
 read_parasitics $level_dir/8_eco.spef
 record_slack 8_eco "not repaired"

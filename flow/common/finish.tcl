@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/common/backend_timing.tcl
 source $::env(FLOW_DIR)/common/backend_checks.tcl
 
 set ::clock_tree_built 1
-open_stage 8_eco
+open_stage 8_patch
 
 # -----------------------------------------------------------------------------
 # Fill

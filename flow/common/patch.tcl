@@ -1,0 +1,138 @@
+# -----------------------------------------------------------------------------
+# patch.tcl : reroute of the nets at the ECO route's last markers
+# -----------------------------------------------------------------------------
+# The ECO route can end with a few markers where its rounds stopped
+# converging (route-part-6 and route-part-7: all at one bank corner). This
+# stage takes the nets named in each marker, and the nets of every cell
+# within patch_reach of it, off their wires and routes them again on the
+# routed database, up to patch_rounds times while markers remain. With no
+# marker, the database passes through unchanged.
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/backend_timing.tcl
+source $::env(FLOW_DIR)/common/backend_checks.tcl
+source $::env(FLOW_DIR)/common/backend_route.tcl
+
+set ::clock_tree_built 1
+open_stage 8_eco
+
+# The level sets top_signal_layer, layer_adjustments and route_iterations,
+# as for the route stage.
+source $hook_dir/route.tcl
+
+set patch_reach  1.0
+set patch_rounds 3
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Markers of a router report: the named signal nets and the box of each
+proc report_markers {report} {
+  if {![file exists $report]} {
+    utl::error FLW 140 "No router report $report"
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        if {$name ni {VDD VSS}} {
+          lappend nets $name
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [list $nets [list $x1 $y1 $x2 $y2]]
+      set nets {}
+    }
+  }
+  return $markers
+}
+
+# Signal nets to reroute for a list of markers
+proc patch_nets {markers} {
+  global block dbu patch_reach
+  set chosen [dict create]
+  foreach marker $markers {
+    lassign $marker names box
+    foreach name $names {
+      # The report keeps the database's escapes in bus names.
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 141 "Marker net $name is not in the database"
+      }
+      dict set chosen $name $net
+    }
+    lassign $box x1 y1 x2 y2
+    set reach [expr {round($patch_reach * $dbu)}]
+    set x1 [expr {round($x1 * $dbu) - $reach}]
+    set y1 [expr {round($y1 * $dbu) - $reach}]
+    set x2 [expr {round($x2 * $dbu) + $reach}]
+    set y2 [expr {round($y2 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] < $x1 || [$bbox xMin] > $x2 || [$bbox yMax] < $y1 || [$bbox yMin] > $y2} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set chosen [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $chosen]
+}
+
+set report  $level_dir/reports/eco_drc.rpt
+set markers [report_markers $report]
+utl::info FLW 142 "The ECO route left [llength $markers] markers."
+
+if {[llength $markers]} {
+  set_routing_layers \
+    -signal $min_signal_layer-$top_signal_layer \
+    -clock $min_clock_layer-$top_signal_layer
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set edge_blockages [block_macro_edges $macro_names]
+  global_route -congestion_iterations 30 -allow_congestion
+
+  for {set round 0} {$round < $patch_rounds && [llength $markers]} {incr round} {
+    set nets [patch_nets $markers]
+    utl::info FLW 143 "Patch round $round: [llength $markers] markers, [llength $nets] nets rerouted: [join [lmap net $nets {$net getName}] {, }]"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set report $level_dir/reports/patch_drc_$round.rpt
+    route_details $report
+    set markers [report_markers $report]
+  }
+  remove_blockages $edge_blockages
+}
+
+set antennas [check_antennas -report_file $level_dir/reports/antenna_patch.rpt]
+save_stage 8_patch
+
+if {[llength $markers]} {
+  utl::warn FLW 144 "The patch left [llength $markers] markers."
+}
+
+fail_on_faults [concat \
+  [unrouted_nets] \
+  [expr {$antennas > 0 ? [list "$antennas antenna violations"] : {}}] \
+  [illegal_placement] \
+  [unconnected_supplies]]
