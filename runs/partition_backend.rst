@@ -351,5 +351,23 @@ that reach 0.5 um into the bank past a pin. The final database has
 
 A patch stage (``flow/common/patch.tcl``) now follows the ECO: it takes the
 nets named in each marker of the ECO route, and the nets of every cell
-within 1 um of it, off their wires and routes them again, up to three
-times while markers remain; with no marker the database passes through.
+within 1 um of it (none here: the corner blockages keep cells away), off
+their wires and routes them again. A first version ran up to three rounds
+and kept the last: round 0 rerouted 6 nets and ended at 5 markers, round 1
+(3 nets) at 8 and round 2 (6 nets) was at 12 when it was stopped. The
+stage now saves the database as it came and again only after a round that
+leaves fewer markers, and runs one round. Rerun so, in ``build/swz_part``
+with every earlier stage up to date, round 0 took 17 minutes and left 5
+markers, all at bank 4's top pin corner:
+
+.. code-block:: text
+
+   Short          _00613_, bank 4          M2, M3  (8.640, 34.663) - (8.663, 34.680)
+   Metal Spacing  net4561, VSS and bank 4  M4      (8.688, 34.680) - (8.741, 34.704)
+   Metal Spacing  bank 4's obstruction, bank_data[257]  M5  (8.616, 34.453) - (8.640, 34.680)
+
+The final database keeps the ECO's timing (+40.0 ps setup, +30.3 ps hold at
+SS, +10.0 ps at FF). The next step is in the floorplan: room at this corner
+for the wires that turn there, for example a deeper halo or a wider mouth
+at the band-facing edges of the west column, since neither the grid nor
+the placement nor rerouting has cleared it in three runs.

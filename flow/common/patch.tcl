@@ -5,8 +5,9 @@
 # converging (route-part-6 and route-part-7: all at one bank corner). This
 # stage takes the nets named in each marker, and the nets of every cell
 # within patch_reach of it, off their wires and routes them again on the
-# routed database, up to patch_rounds times while markers remain. With no
-# marker, the database passes through unchanged.
+# routed database. The database is saved first as it came, and again only
+# after a round that leaves fewer markers, so the stage never ends worse
+# than the ECO. With no marker, the database passes through unchanged.
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/backend_timing.tcl
@@ -20,8 +21,10 @@ open_stage 8_eco
 # as for the route stage.
 source $hook_dir/route.tcl
 
+# One round: in route-part-7 a first round took the ECO's 7 markers to 5,
+# and two more rounds on the new markers' nets ended at 8 and 12.
 set patch_reach  1.0
-set patch_rounds 3
+set patch_rounds 1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -99,6 +102,10 @@ set report  $level_dir/reports/eco_drc.rpt
 set markers [report_markers $report]
 utl::info FLW 142 "The ECO route left [llength $markers] markers."
 
+save_stage 8_patch
+set best    [llength $markers]
+set current 1
+
 if {[llength $markers]} {
   set_routing_layers \
     -signal $min_signal_layer-$top_signal_layer \
@@ -120,19 +127,34 @@ if {[llength $markers]} {
     set report $level_dir/reports/patch_drc_$round.rpt
     route_details $report
     set markers [report_markers $report]
+    utl::info FLW 145 "Patch round $round left [llength $markers] markers."
+    if {[llength $markers] < $best} {
+      remove_blockages $edge_blockages
+      save_stage 8_patch
+      set edge_blockages [block_macro_edges $macro_names]
+      set best [llength $markers]
+      set current 1
+    } else {
+      set current 0
+      break
+    }
   }
   remove_blockages $edge_blockages
 }
 
-set antennas [check_antennas -report_file $level_dir/reports/antenna_patch.rpt]
-save_stage 8_patch
-
-if {[llength $markers]} {
-  utl::warn FLW 144 "The patch left [llength $markers] markers."
+if {$best} {
+  utl::warn FLW 144 "The patch left $best markers."
 }
 
-fail_on_faults [concat \
-  [unrouted_nets] \
-  [expr {$antennas > 0 ? [list "$antennas antenna violations"] : {}}] \
-  [illegal_placement] \
-  [unconnected_supplies]]
+# The checks read the database as saved. When the last round was not kept,
+# the saved database is the ECO's, whose stage ran the same checks.
+if {$current} {
+  set antennas [check_antennas -report_file $level_dir/reports/antenna_patch.rpt]
+  fail_on_faults [concat \
+    [unrouted_nets] \
+    [expr {$antennas > 0 ? [list "$antennas antenna violations"] : {}}] \
+    [illegal_placement] \
+    [unconnected_supplies]]
+} else {
+  utl::info FLW 146 "The last round was not kept; 8_patch is the ECO's database."
+}

@@ -284,7 +284,10 @@ proc trim_latencies {} {
 # -----------------------------------------------------------------------------
 # Long spans round the partitions leave some clock inputs above 60 ps at SS.
 # The driver of each such net steps up one buffer size, up to three times.
-set slew_target 50
+# Sign-off holds clock pins to 60 ps at TT. Sized to 50 ps on placement
+# estimates, the line registers' clock pins read up to 67.3 ps at TT once
+# routed in route-top-4 (18 pins over), so the target is 40 ps.
+set slew_target 40
 set buffer_steps {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L
