@@ -181,3 +181,47 @@ The whole sign-off runs that were recorded by the command are in
      - \-
      - 152.928 x 507.060 die
      - top_backend.rst, section 4
+   * - route-part-6
+     - swz_part
+     - detailed route, ECO stopped
+     - +32.9 (routed)
+     - 0
+     - +8.1
+     - 0
+     - 34 after route
+     - \-
+     - 11,824 core
+     - partition_backend.rst, section 7
+   * - route-top-4
+     - lomond_swz
+     - GDS, views (on route-part-5's views)
+     - -130.8
+     - -1,962.4
+     - -13.3 (SS), -17.7 (FF)
+     - 0
+     - 1, then 0 after the patch stage
+     - 19,161 (tree)
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 5
+   * - route-part-7
+     - swz_part
+     - GDS, views, sign-off
+     - +21.8 (sign-off)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 0
+     - 7 after ECO, 5 after patch (4 in sign-off)
+     - 25,038
+     - 11,824 core, 45.86% placed
+     - partition_backend.rst, section 8
+   * - route-top-5
+     - lomond_swz
+     - GDS, views, sign-off
+     - -90.8 (sign-off)
+     - -3,879
+     - -3.3 (sign-off, FF)
+     - 0
+     - 0
+     - 19,664
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 6

@@ -371,3 +371,22 @@ SS, +10.0 ps at FF). The next step is in the floorplan: room at this corner
 for the wires that turn there, for example a deeper halo or a wider mouth
 at the band-facing edges of the west column, since neither the grid nor
 the placement nor rerouting has cleared it in three runs.
+
+``signoff run signoff/swz_part.toml --record`` on this build gave SIGNOFF
+FAIL with 23 checks passed: slack, clocks, electrical, ir, drc and lvs
+among them (the first run also failed drc, lvs and electrical, on pending
+rows of route-part-5 that no longer applied, and was run again with them
+removed). Its only miss is routing:
+
+.. code-block:: text
+
+   Short/M2: _00613_ and inst:u_bank_4.u_macro at 8.652 34.674 um
+   Short/M3: _00613_ and inst:u_bank_4.u_macro at 8.649 34.671 um
+   Metal Spacing/M4: VSS and net4561 at 8.715 34.692 um
+   Metal Spacing/M4: inst:u_bank_4.u_macro and net4561 at 8.741 34.692 um
+
+Figures: setup +21.8 ps at SS, hold +30.3 ps at SS and +8.9 ps at FF;
+static drop 0.587% VDD and 0.543% VSS (4.11 mV at a bank 2 clock buffer);
+clock slew 48.6 ps at TT, port skew 27.2 ps; 90.05 mW; 197,419 um of wire;
+25,038 cells. ``make clockslew`` read 59.1 ps at SS and ``make utilization``
+45.86% placed.

@@ -7,19 +7,19 @@ lomond_swz,bench_one_slice_gbps,64
 lomond_swz,bench_peak_from_ns,1066.5
 lomond_swz,bench_peak_to_ns,2919.5
 lomond_swz,bench_throughput_gbps,256
-lomond_swz,cell_area_um2,2543.09
+lomond_swz,cell_area_um2,2844.47
 lomond_swz,core_area_um2,76504.2
 lomond_swz,die_area_um2,77543.7
 lomond_swz,excepted_endpoints,324
 lomond_swz,exceptions,12
-lomond_swz,hold_slack_ns,-0.067655
+lomond_swz,hold_slack_ns,-0.003251
 lomond_swz,max_delays_ns,1
 lomond_swz,period_ns,1
-lomond_swz,power_mw,453.817
-lomond_swz,setup_slack_ns,-0.171458
+lomond_swz,power_mw,455.839
+lomond_swz,setup_slack_ns,-0.090782
 lomond_swz,synth_cells,8651
-lomond_swz,timed_endpoints,25010
-lomond_swz,wire_length_um,469647
+lomond_swz,timed_endpoints,25008
+lomond_swz,wire_length_um,485488
 swz_part,bench_cycles,3006
 swz_part,bench_idle_from_ns,934.3
 swz_part,bench_idle_to_ns,3754.3
@@ -28,15 +28,15 @@ swz_part,bench_one_slice_gbps,64
 swz_part,bench_peak_from_ns,1066.5
 swz_part,bench_peak_to_ns,2919.5
 swz_part,bench_throughput_gbps,256
-swz_part,cell_area_um2,3521.3
+swz_part,cell_area_um2,3511.07
 swz_part,core_area_um2,11824.5
 swz_part,die_area_um2,12130.6
 swz_part,excepted_endpoints,0
 swz_part,exceptions,4
-swz_part,hold_slack_ns,0.006874
+swz_part,hold_slack_ns,0.008883
 swz_part,period_ns,1
-swz_part,power_mw,90.0038
-swz_part,setup_slack_ns,0.02124
+swz_part,power_mw,90.0515
+swz_part,setup_slack_ns,0.021754
 swz_part,synth_cells,21751
 swz_part,timed_endpoints,20036
-swz_part,wire_length_um,198860
+swz_part,wire_length_um,197419

@@ -395,3 +395,73 @@ given it seven trim buffers; the trim was set on placement estimates and
 the rest of the tree grew more once routed. Hold misses by -17.7 ps at FF
 on ``cmd_data[7]`` to the store's address and by up to -10.8 ps on two
 register-to-register paths between the fill bus registers.
+
+6 Top on the partition of route-part-7 (route-top-5)
+====================================================
+
+Sign-off compares the partition's LEF with the one that the top's layout
+was made with, so route-top-4, made on route-part-5's abstract, could not
+stand with the partition of route-part-7 (``macros``: 10 differences, all in
+the abstract's blanket obstructions). The top was therefore built again,
+from synthesis, on route-part-7's views, with the flow of commit fa7e524
+(its clock drivers sized to 40 ps on placement estimates, for sign-off's
+60 ps limit at TT, which 18 line register clock pins had missed at 67.3 ps):
+``make views LEVEL=lomond_swz THREADS=6 BLOCK_STAGE=synth`` in
+``build/lomond_swz``. It read the partition's views as they stood before
+the partition's patch stage; the partition's LEF is the same after it.
+Once the patch had written the partition's final GDS and Liberty, the top's
+final, GDS and views stages were run again on them (``make views
+LEVEL=lomond_swz THREADS=6 BLOCK_STAGE=synth -o eco -o patch`` and the
+earlier stages held with ``-o``), and the final DEF came out the same.
+Timing per step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      setup and hold repaired          -36.9    -275.4     -23.2     -65.0     -15.3     -64.2
+   8_route    global route                     -40.8    -277.1     -38.5    -139.7     -19.5    -315.4
+   8_route    detailed route, extracted        -29.9    -101.6     -46.4    -404.6     -48.7   -1272.3
+   8_eco      repaired, extracted              -47.0    -230.1      -4.3      -5.9     -19.8     -53.8
+   9_final    final, extracted                 -47.0    -230.1      -4.3      -5.9     -19.8     -53.8
+
+The tree trimmed 106 clock groups to 751 ps at SS with 480 buffers. Global
+routing had no overflow (M3 31.6%, M5 27.3%, M7 11.7%); the route took 30
+minutes and the ECO 26 (2 threshold swaps, 6 hold buffers, 46 drivers
+stepped up for 127 pins over 300 ps); the ECO's route left no marker, so
+the patch stage passed the database through. 19,664 cells, 203 SLVT.
+
+``signoff run signoff/lomond_swz.toml --record`` gave SIGNOFF FAIL with 24
+checks passed, routing, drc, lvs, electrical and macros among them (the
+first run also failed electrical, on a pending row that no longer applied,
+and was run again with the row removed). The misses:
+
+.. code-block:: text
+
+   slack   setup -90.8 ps at SS, 219 endpoints, all from input ports:
+             cmd_data[6] to the store's address (-90.8), fill_valid to the
+             level register (-72.8), fill_data to 189 input registers
+           hold -3.3 ps at FF, cmd_data[4] to the store's address
+   clocks  port skew 152.6 ps at SS (u_dispatch_2.flush 901.8 ps, mean 749.2 ps),
+           110 of 558 port registers over at SS, 27 at TT, 3 at FF
+   ir      VDD 5.22% at the fill buffer's north-east macro, VSS 5.64% at
+           partition 0's pins (section 3.2)
+   levels  the partition's run (route-part-7) is not a pass
+
+Sign-off's arrivals at SS without derate: the fill input registers 713 to
+769 ps, the level registers 696 to 705 ps, the sequencer's command fields
+695 to 733 ps, against 775 to 868 ps at the dispatch registers, which the
+tree holds back to meet the partitions' registers. The port budgets count
+from the mean of all of them, so the input registers lose 40 to 50 ps and
+the path from ``fill_data`` has too little left. The next step is the
+trim's target: every group of the top, the input registers too, to one
+arrival, and the trim to be measured on routed parasitics rather than
+placement estimates.
+
+Own checks on route-top-5 with route-part-7: ``make clockslew`` 64.7 ps at
+SS, 57.4 at TT, 54.9 at FF (partition 59.1, 53.2, 52.3), within 80 ps;
+``make slvt_share`` 1.03% at the top and 0.44% overall; ``make idle_power``
+4.64% (5.09 mW of 109.6 mW); ``make ir_margin`` 7.26% and 7.73% against 3%;
+``make bumps`` 30 bumps, none unfed; ``make flat_timing`` -102.5 ps setup at
+SS and -2.3 ps hold at FF, on the same input-port paths as the top's own run
+(the flat run reads the partitions' parasitics where the top's reads their
+Liberty views).

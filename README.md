@@ -11,35 +11,39 @@ and an APB3 port. The implementation is ASAP7, with 42 SRAM macros.
 
 ![swz_part routed](doc/images/swz_part_routed.png)
 
-The routed partition of run `route-part-5` (M5 straps every 5.4 um and M6
-over the eight banks), drawn by `scripts/layout_png.py` from its final DEF;
-the routed top of run `route-top-3` is `doc/images/lomond_swz_routed.png`.
-Both pictures are generated files, made by the final stage (`make final`).
+The routed partition of run `route-part-7`, drawn by `scripts/layout_png.py`
+from its final DEF; the routed top of run `route-top-5` is
+`doc/images/lomond_swz_routed.png`. Both pictures are generated files, made
+by the final stage (`make final`).
 
 ## Status
 
 Lomond-swz is **not signed off**. Both levels have been taken to GDS and
-through whole runs of the sign-off command; neither run is a SIGNOFF PASS.
+through whole runs of the sign-off command (`signoff run --record`); neither
+run is a SIGNOFF PASS. The figures below come from commit fa7e524 (flow)
+and the runs `route-part-7` and `route-top-5` (`runs/`).
 
-The partition (run `route-part-5`, flow of commit 4e98848) now meets setup
-(+21.2 ps), hold (+6.9 ps) and static IR drop (0.567% VDD, 0.578% VSS
-against 0.6%) at sign-off. Its misses are one cluster of 35 router markers
-at bank 4's north-west corner, where a strap pair stands 1.3 um from the
-bank's pin edge (with the routing, LVS and DRC checks that read the same
-shapes), and one hold buffer's output 4.4 ps over the slew limit. A repair of
-that corner on the routed database did not converge and was not kept.
+The partition (run `route-part-7`) passes every check but one: timing at
+every corner and mode (setup +21.8 ps at SS, hold +8.9 ps at FF), static IR
+drop (0.587% VDD, 0.543% VSS against 0.6%), clocks, electrical, DRC and LVS.
+Its miss is 4 routing markers at bank 4's north-west corner, where the
+bank's 64 read-data pins turn from the west channel into the band; the grid
+pair, the placement and a patch round after the ECO moved that cluster from
+38 markers (route-part-5) to 4, but did not clear it.
 
-The top (run `route-top-3`, flow of commit 4e98848) was built on the views
-of the earlier partition run `route-part-3`, since `route-part-5` was not
-ready in time. It passes 23 checks, structure, routing, drc and lvs among
-them. Its new ECO stage took setup from -345.8 to -171.5 ps; the top still
-misses setup on the fill bus, hold on the command-to-store interface path,
-slew on the fill bus, clock port skew, static IR drop (5.23% and 5.63%
-against 1.8%, runs/top_backend.rst section 3.2 reads the cause) and the
-levels check. Every open item stands in `signoff/pending` with its figure.
-The runs are recorded in `runs/` (`partition_backend.rst`, `top_backend.rst`,
-and the command's own record, `runs/signoff.csv`). RTL freeze is declared
-below.
+The top (run `route-top-5`, on route-part-7's views) passes routing, DRC,
+LVS, electrical, clock slew and the macro views check. It misses setup on
+its input ports (-90.8 ps at SS, `cmd_data` to the store's address,
+`fill_valid` and `fill_data` into the fill buffer), hold by 3.3 ps at FF on
+`cmd_data` to the store, clock port skew (152.6 ps against 50 ps), static IR
+drop (5.22% and 5.64% against 1.8%, `runs/top_backend.rst` section 3.2 reads
+the cause) and the levels check. The input-port misses come from the top's
+clock plan: the trim that holds the top's registers back to meet the
+partitions puts the mean clock arrival, from which the port budgets count,
+40 to 50 ps after the input registers' own clocks. Every open item stands in
+`signoff/pending` with its figure. The runs are recorded in `runs/`
+(`partition_backend.rst`, `top_backend.rst`, and the command's own record,
+`runs/signoff.csv`). RTL freeze is declared below.
 
 The targets of the requirements are compared with the measured results in the
 following table.
@@ -49,27 +53,28 @@ following table.
 | Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check, 009af6d | met on RTL |
 | Latency, read issue to row output | at most 10 cycles | 9 cycles for every op | bench `test=latency`, 009af6d | met on RTL |
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, 009af6d | met on RTL |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +21.2 ps; top -171.5 ps (fill bus) | sign-off slack, route-part-5 and route-top-3 (4e98848) | met in the partition, open at the top |
-| Hold at FF and SS, 8 ps | WNS >= 0 | partition +6.9 ps; top -61.2 ps (SS), -67.7 ps (FF), command to store address | same | open at the top |
-| Clock-path slew | at most 80 ps | partition 75.7 ps (SS); top 352.4 ps at a wire buffer | `make clockslew`, route-part-5 and route-top-3 | open at the top |
-| SLVT share | at most 35% | partition 0.40% (route-part-3; 85 of 25,170 cells, 0.34%, in route-part-5's final database), top 1.43%, overall 0.56% | `make slvt_share` on route-part-3 and route-top-3 | met |
-| Partition utilization | 46% placed | 45.85% placed | `make utilization`, route-part-5 | met |
-| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-2 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +21.8 ps; top -90.8 ps (input ports) | sign-off slack, route-part-7 and route-top-5 (fa7e524) | met in the partition, open at the top |
+| Hold at FF and SS, 8 ps | WNS >= 0 | partition +8.9 ps (FF); top -3.3 ps (FF), command to store address | same | met in the partition, open at the top |
+| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 59.1 ps at SS, top 64.7 ps at SS (sign-off at TT: 48.6 and within 60 ps) | `make clockslew` and sign-off clocks, route-part-7 and route-top-5 | met |
+| Clock port skew | 50 ps | partition 27.2 ps; top 152.6 ps at SS | sign-off clocks, same runs | open at the top |
+| SLVT share | at most 35% | partition 0.32%, top 1.03%, overall 0.44% | `make slvt_share`, route-part-7 and route-top-5 | met |
+| Partition utilization | 46% placed | 45.86% placed | `make utilization`, route-part-7 | met |
+| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-5 | met |
 | Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
-| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized a partition, 8,651 top; 25,084 routed a partition | sign-off figures | short, no logic added |
-| Static IR at 1.25 x peak | at most 3% per rail | partition 0.57% VDD, 0.58% VSS at peak (its 0.6% share met); 8.11% and 8.62% summed with route-part-3 | sign-off ir of route-part-5, `make ir_margin` on route-part-3 and route-top-3 | open at the top |
-| Idle standard-cell power | at most 15% of full load | 4.84% (5.19 mW idle, 107.3 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-5 and route-top-3 | met |
-| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-5 and route-top-3 | met |
-| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-3 | met |
-| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order` | met |
-| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run` | met |
+| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized a partition, 8,651 top; 25,038 routed a partition | sign-off figures | short, no logic added |
+| Static IR at 1.25 x peak | at most 3% per rail | partition 0.587% VDD, 0.543% VSS at peak (its 0.6% share met); top 5.22% VDD and 5.64% VSS at peak against its 1.8% share; summed at 1.25 x peak 7.26% and 7.73% | sign-off ir of route-part-7 and route-top-5, `make ir_margin` | open at the top |
+| Idle standard-cell power | at most 15% of full load | 4.64% (5.09 mW idle, 109.6 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-7 and route-top-5 | met |
+| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-7 and route-top-5 | met |
+| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-5 | met |
+| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order`, route-part-7 and route-top-5 | met |
+| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run`; whole runs of route-part-7 and route-top-5 | met |
 
 Timing, power and IR figures rest on typical-only views of the SRAM macros,
-and the top's on the partition's timing views, so they are estimates. The idle
-power and scan shift runs read the final netlists of `route-part-5` and
-`route-top-3`, whose top was placed around `route-part-3`'s views. Flat timing (`make flat_timing`, route-top-3 with
-route-part-3, parasitics stitched at the partition pins) finds the top's own
-worst paths, -171.5 ps setup and -67.2 ps hold.
+and the top's on the partition's timing views, so they are estimates.
+Flat timing (`make flat_timing`, route-top-5 with route-part-7,
+parasitics stitched at the partition pins) reads -102.5 ps setup at SS
+(254 endpoints, the top's input ports as in its own run, 11.7 ps worse
+there) and -2.3 ps hold at FF; the partitions' own paths meet in it.
 
 ## RTL freeze
 
