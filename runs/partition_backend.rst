@@ -373,10 +373,10 @@ at the band-facing edges of the west column, since neither the grid nor
 the placement nor rerouting has cleared it in three runs.
 
 ``signoff run signoff/swz_part.toml --record`` on this build gave SIGNOFF
-FAIL with 23 checks passed: slack, clocks, electrical, ir, drc and lvs
-among them (the first run also failed drc, lvs and electrical, on pending
-rows of route-part-5 that no longer applied, and was run again with them
-removed). Its only miss is routing:
+OPEN with 26 checks passed: slack, clocks, electrical, ir, drc and lvs
+among them. (A first run had failed drc, lvs and electrical only on pending
+rows of route-part-5 that no longer applied; it was run again with them
+removed.) Its only miss, listed as open, is routing:
 
 .. code-block:: text
 

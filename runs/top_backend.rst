@@ -430,10 +430,11 @@ minutes and the ECO 26 (2 threshold swaps, 6 hold buffers, 46 drivers
 stepped up for 127 pins over 300 ps); the ECO's route left no marker, so
 the patch stage passed the database through. 19,664 cells, 203 SLVT.
 
-``signoff run signoff/lomond_swz.toml --record`` gave SIGNOFF FAIL with 24
-checks passed, routing, drc, lvs, electrical and macros among them (the
-first run also failed electrical, on a pending row that no longer applied,
-and was run again with the row removed). The misses:
+``signoff run signoff/lomond_swz.toml --record`` gave SIGNOFF OPEN with 25
+checks passed, routing, drc, lvs, electrical and macros among them, and
+ir, slack, clocks and levels open. (A first run had also failed
+electrical, only on a pending row that no longer applied; it was run again
+with the row removed.) The misses:
 
 .. code-block:: text
 

@@ -20,10 +20,12 @@ by the final stage (`make final`).
 
 Lomond-swz is **not signed off**. Both levels have been taken to GDS and
 through whole runs of the sign-off command (`signoff run --record`); neither
-run is a SIGNOFF PASS. The figures below come from commit fa7e524 (flow)
+run is a SIGNOFF PASS. The fresh-clone run of `.ci/run` at commit 259cd2d
+passed its 14 steps. The figures below come from commit fa7e524 (flow)
 and the runs `route-part-7` and `route-top-5` (`runs/`).
 
-The partition (run `route-part-7`) passes every check but one: timing at
+The partition (run `route-part-7`, SIGNOFF OPEN, 26 checks passed) passes
+every check but one: timing at
 every corner and mode (setup +21.8 ps at SS, hold +8.9 ps at FF), static IR
 drop (0.587% VDD, 0.543% VSS against 0.6%), clocks, electrical, DRC and LVS.
 Its miss is 4 routing markers at bank 4's north-west corner, where the
@@ -31,7 +33,8 @@ bank's 64 read-data pins turn from the west channel into the band; the grid
 pair, the placement and a patch round after the ECO moved that cluster from
 38 markers (route-part-5) to 4, but did not clear it.
 
-The top (run `route-top-5`, on route-part-7's views) passes routing, DRC,
+The top (run `route-top-5`, on route-part-7's views, SIGNOFF OPEN, 25
+checks passed) passes routing, DRC,
 LVS, electrical, clock slew and the macro views check. It misses setup on
 its input ports (-90.8 ps at SS, `cmd_data` to the store's address,
 `fill_valid` and `fill_data` into the fill buffer), hold by 3.3 ps at FF on
