@@ -111,19 +111,45 @@ The tree builder would see each partition clock pin as the only sink behind
 its root gate and never read the partition's insertion delay. While the tree
 is built, the partition pins therefore join the root net as sinks, with the
 insertion delay of their Liberty view, and the gates go back in front of the
-pins afterwards. The builder still balances coarsely, so each root gate, and
-each clock gate or leaf buffer of the top whose registers arrive early at
-SS, gets a chain of BUFx4 trim buffers at its clock input, up to the latest
-group, but no more than 200 ps past the mean arrival of the top's registers.
-A partition's registers count as arriving at its pin plus the midpoint of the
-minimum and maximum clock tree paths of its SS view. Trimmed up to the mean
-alone, the late groups stayed late: the registers spread over 273 ps at SS
-and 2,014 endpoints missed hold after the tree (section 1 of
-``runs/top_backend.rst``). Trimmed up to the latest group, the spread fell
-to 218 ps and the hold misses after repair to -39.8 ps at SS, at the cost of
-536 trim buffers. The late groups themselves come from long branches: the
-root gates' enable registers of partitions 2 and 3 hang nine wire buffers
-below their branch buffer.
+pins afterwards. The builder still balances coarsely, so every group of
+sinks that arrives early at SS gets a chain of BUFx4 trim buffers at its
+clock input, up to the latest group, but no more than 200 ps past the mean
+arrival of the top's registers. A group is one of the following:
+
+- a clock gate with the registers below it;
+- the registers that one buffer drives directly (where the buffer also
+  drives further buffers or gates, the chain goes between the buffer and
+  its own registers, so that no trim delays another group);
+- the clock pins of one SRAM macro behind its clock buffer;
+- a partition, whose registers count as arriving at its pin plus the
+  midpoint of the minimum and maximum clock tree paths of its SS view, with
+  the chain at its root gate.
+
+A lone register on a buffer does not set the target. The root gates'
+enable registers of partitions 2 and 3 stand beside the partitions' clock
+pins at the end of long branches and load only their gates' enables; they
+came 52 and 16 ps after every other group, and are left late. The trim is
+measured again after each round, at 25 ps a buffer, and topped up for up
+to three rounds.
+
+Trimmed up to the mean alone, the late groups stayed late: the registers
+spread over 273 ps at SS and 2,014 endpoints missed hold after the tree
+(section 1 of ``runs/top_backend.rst``). The first trim up to the latest
+group counted 40 ps a buffer, nested chains where a buffer drove both
+registers and further buffers, and left the macros untrimmed, so once
+routed the port registers spread 153 ps from the mean and the store's
+clock came 167 ps before it (route-top-5). With the groups above, the tree
+of route-top-6 took 568 trim buffers to a target of 699 ps, and at the end
+of the tree stage its registers came within 688 to 743 ps at SS on
+placement parasitics (mean 712 ps), apart from the two enable registers
+left late (748 and 778 ps).
+
+Every register on a port path is timed against the mean arrival, with 5%
+of derate on each side of its clock path and no common path credited to
+the port's reference, so each 100 ps of latency costs about 10 ps of
+setup at SS on the input and output paths. Trimming to the latest group of
+more than one sink, rather than to the root gates' enable registers, took
+the target from 751 to 699 ps.
 
 3.4 SRAM clock pins
 -------------------

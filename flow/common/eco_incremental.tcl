@@ -62,18 +62,90 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Late clock branches
+# -----------------------------------------------------------------------------
+# Registers that the routed tree reaches more than late_clock_margin ps after
+# the registers' mean at SS are on branches whose wires came out longer than
+# their placement estimate (route-top-6: u_dispatch_3.desc_valid, a port
+# register, 56.6 ps after the mean, behind nine BUFx3 and BUFx6f wire
+# buffers with up to 55 ps of slew). Each buffer on such a register's clock
+# path whose load pins see more than late_clock_slew ps of slew steps up one
+# size, for up to two rounds. Sizing keeps every net's pins.
+set late_clock_margin 35
+set late_clock_slew   30
+
+proc size_late_clock_branches {} {
+  set resized {}
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means [lindex [dict keys $means] 0]]
+    set drivers [dict create]
+    dict for {pin corners} $pins {
+      set arrival [dict get $corners [lindex [dict keys $corners] 0]]
+      if {($arrival - $mean) * 1e12 <= $::late_clock_margin} {
+        continue
+      }
+      # Up the clock path, driver by driver
+      set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+      while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+          break
+        }
+        dict set drivers [$driver getName] $net
+        set iterm [$driver findITerm A]
+      }
+    }
+    set count 0
+    dict for {name net} $drivers {
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+          }
+        }
+      }
+      if {$worst <= $::late_clock_slew} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      set master [stronger_master [[$inst getMaster] getName]]
+      if {$master ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend resized $name
+        incr count
+      }
+    }
+    utl::info FLW 85 "Late clock branches, round $round: $count buffers stepped up."
+    if {!$count} {
+      break
+    }
+  }
+  return $resized
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Setup is repaired by sizing and threshold swaps alone. Its rebuffering
 # found no buffered tree for the fill bus drivers (RSZ-0075) and then
 # crashed (signal 11) on the routed top.
-# Slew is repaired last, by sizing, since swapped masters stop the hold
-# repair (EST-0104) in the partition's ECO.
+# Slew and late clock branches are repaired last, by sizing, since swapped
+# masters stop the hold repair (EST-0104) in the partition's ECO.
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 0 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 size_slew_drivers
+size_late_clock_branches
 
 # Cells that the repair neither made nor resized stay where they are, so
 # that their nets keep their wires. Where a resized cell finds no room among

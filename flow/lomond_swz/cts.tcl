@@ -102,24 +102,37 @@ proc after_clock_tree {} {
 # -----------------------------------------------------------------------------
 # The top's registers must meet the partitions' own registers, which the
 # clock reaches at the partition pin plus the insertion delay of the
-# partition's view. The builder balances them coarsely: in the first trial
+# partition's view, and the port registers must stand within 50 ps of the
+# registers' mean. The builder balances them coarsely: in the first trial
 # the partitions' registers came 70 to 130 ps before the top's mean, and
-# the branches that round the partitions came out early too. So each root
-# clock gate, and each clock gate or leaf buffer of the top whose registers
-# arrive early at SS, gets a chain of trim buffers at its clock input, up to
-# the latest group, but no more than 200 ps past the mean of the top's
-# registers. Trimmed up to that mean alone, the registers spread from 551 to
-# 824 ps at SS and 2,014 endpoints missed hold after the tree; trimmed up to
-# the latest group (783 ps), they spread from 673 to 890 ps, and the hold
-# misses after repair fell from -64.2 to -39.8 ps at SS (THS -259.7 to -70.1)
-# and from -60.9 to -51.1 ps at FF. A trim BUFx4 with its wire added about
-# 40 ps at SS in the first trial, not the 18 ps of the cell alone.
+# the branches that round the partitions came out early too. So every group
+# of sinks gets a chain of trim buffers up to the latest group, but no more
+# than 200 ps past the mean of the top's registers. A group is a clock gate
+# with its registers, the registers that one buffer drives directly, or the
+# clock pins of one macro behind its clock buffer. Trimmed up to the mean
+# alone, the registers spread from 551 to 824 ps at SS and 2,014 endpoints
+# missed hold after the tree (route-top-1).
+#
+# In route-top-5 the trims of a buffer that drove registers and further
+# buffers delayed the groups below it as well, so u_dispatch_2.flush came
+# 150 ps after the mean; the macros' clock buffers were never trimmed, so
+# the store's clock came 167 ps before it; and a trim BUFx4 added 23 to
+# 27 ps at SS once routed, against the 40 ps step assumed, so the trimmed
+# groups fell short by a third of their gap. A chain now sits between a
+# buffer and its own registers alone when the buffer drives more, macros'
+# clock buffers form groups, and the trim is measured again after each
+# round and topped up.
 set trim_buffer  BUFx4_ASAP7_75t_L
-set trim_step    40
+set trim_step    25
 set trim_reach  200
+set trim_rounds  3
 
 proc sta_pin_name {iterm} {
   return [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
 # Register clock pins below a clock net, through buffers but not gates.
@@ -138,50 +151,132 @@ proc registers_below {net} {
       if {$output ne "NULL"} {
         lappend found {*}[registers_below $output]
       }
-    } elseif {[regexp {^(SDF|DFF)} $name]} {
+    } elseif {[is_register $inst]} {
       lappend found [sta_pin_name $iterm]
     }
   }
   return $found
 }
 
+proc new_trim {name} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trim_buffer] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# A chain of count trim buffers in front of a sink pin, beside its cell
 proc insert_trim {iterm count index} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::trim_buffer]
   lassign [[$iterm getInst] getLocation] x y
   for {set step 0} {$step < $count} {incr step} {
-    set name   trim_${index}_$step
+    set buffer [new_trim trim_${index}_$step]
     set source [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
     $iterm disconnect
-    $iterm connect $net
+    $iterm connect [[$buffer findITerm Y] getNet]
     [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
 }
 
-# Arrival at SS of each partition's registers, in ps, by its root clock
-# gate's clock pin: the partition pin's arrival plus the midpoint of the
-# view's clock tree paths
-proc partition_arrivals {} {
-  set found {}
-  foreach block $::block_names {
-    set view [open $::env(BUILD_ROOT)/$block/${block}_ss.lib]
-    set text [read $view]
-    close $view
-    set paths {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
-      if {![regexp $pattern $text -> value]} {
-        utl::error FLW 78 "No $type in the SS view of $block"
-      }
-      lappend paths $value
+# One trim buffer between a buffer's output net and the given register
+# clock pins, beside the buffer. Returns its input, where further trims go.
+proc split_registers {net iterms index} {
+  set buffer [new_trim trim_${index}_head]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  [$buffer findITerm A] connect $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
     }
-    set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+  }
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# Arrival at SS of a clock pin, in ps; empty where no rising clk arrives
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival clk ss]} {
+    utl::warn FLW 81 "No rising clk arrival at $name: $arrival"
+    return ""
+  }
+  return [expr {[dict get $arrival clk ss] * 1e12}]
+}
+
+# Arrival at SS of each partition's registers, in ps: the partition pin's
+# arrival plus the midpoint of the view's clock tree paths
+proc partition_insertion {block} {
+  set view [open $::env(BUILD_ROOT)/$block/${block}_ss.lib]
+  set text [read $view]
+  close $view
+  set paths {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 78 "No $type in the SS view of $block"
+    }
+    lappend paths $value
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+}
+
+# Groups as {input pin of the trim, kind, sinks}: kind is gate, buffer,
+# split (registers to be taken off a buffer that drives more), macro or
+# partition.
+proc trim_groups {} {
+  set groups {}
+  set ::gated_buffers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set registers [registers_below [[$inst findITerm GCLK] getNet]]
+      if {[llength $registers]} {
+        lappend groups [list [$inst findITerm CLK] gate $registers]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::gated_buffers [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set macros {}
+    set others 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink  [$iterm getInst]
+      set clock [is_clock_input $iterm]
+      if {$clock && [is_register $sink]} {
+        lappend registers $iterm
+      } elseif {$clock && [[$sink getMaster] getName] in $::macro_names} {
+        lappend macros $iterm
+      } else {
+        incr others
+      }
+    }
+    if {[llength $macros]} {
+      lappend groups [list [$inst findITerm A] macro [lmap iterm $macros {sta_pin_name $iterm}]]
+    } elseif {[llength $registers] && !$others} {
+      lappend groups [list [$inst findITerm A] buffer [lmap iterm $registers {sta_pin_name $iterm}]]
+    } elseif {[llength $registers]} {
+      lappend groups [list [list $output $registers] split [lmap iterm $registers {sta_pin_name $iterm}]]
+    }
+  }
+  foreach block $::block_names {
+    set insertion [partition_insertion $block]
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] getName] ne $block} {
         continue
@@ -192,91 +287,129 @@ proc partition_arrivals {} {
           set gate [$iterm getInst]
         }
       }
-      set pin [get_pins "[$inst getName]/clk"]
-      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk ss]
-      lappend found [list [$gate findITerm CLK] [expr {$arrival * 1e12 + $insertion}]]
+      lappend groups [list [$gate findITerm CLK] partition [list "[$inst getName]/clk" $insertion]]
     }
   }
-  return $found
+  return $groups
 }
 
-proc trim_latencies {} {
-  set_propagated_clock [all_clocks]
+# Mean arrival of a group's sinks at SS, in ps
+proc group_arrival {kind sinks latency} {
+  if {$kind eq "partition"} {
+    lassign $sinks pin insertion
+    set arrival [pin_arrival $pin]
+    return [expr {$arrival eq "" ? "" : $arrival + $insertion}]
+  }
+  set values {}
+  foreach pin $sinks {
+    if {$kind eq "macro"} {
+      set arrival [pin_arrival $pin]
+      if {$arrival ne ""} {
+        lappend values $arrival
+      }
+    } elseif {[dict exists $latency $pin]} {
+      lappend values [dict get $latency $pin]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc register_latencies {} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
   set latency [dict create]
   dict for {pin corners} $pins {
     dict set latency [get_full_name $pin] [expr {[dict get $corners ss] * 1e12}]
   }
+  return [list $latency [expr {[dict get $means ss] * 1e12}]]
+}
 
-  # Groups: each clock gate, and each leaf buffer of the ungated trees
-  set groups {}
-  set ::gated_buffers [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend groups [list [$inst findITerm CLK] [registers_below [[$inst findITerm GCLK] getNet]]]
-    }
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::gated_buffers [$inst getName]]} {
-      continue
-    }
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-        continue
-      }
-      set direct {}
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-          lappend direct [sta_pin_name $iterm]
-        }
-      }
-      if {[llength $direct]} {
-        lappend groups [list [$inst findITerm A] $direct]
-      }
-    }
-  }
-
-  set trims {}
-  foreach group $groups {
-    lassign $group iterm registers
-    set values {}
-    foreach pin $registers {
-      if {[dict exists $latency $pin]} {
-        lappend values [dict get $latency $pin]
-      }
-    }
-    if {[llength $values]} {
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      lappend trims [list $iterm $mean]
-    }
-  }
-  lappend trims {*}[partition_arrivals]
+proc trim_latencies {} {
+  set_propagated_clock [all_clocks]
+  lassign [register_latencies] latency mean
+  set groups [trim_groups]
 
   # The target is the latest group, up to trim_reach past the registers'
   # mean, so that groups that come late are met rather than left late.
-  set mean [expr {[dict get $means ss] * 1e12}]
+  # A lone register on a buffer does not set the target. In route-top-5 the
+  # root gates' enable registers of partitions 2 and 3, which sit beside
+  # the partitions' clock pins at the end of long branches and load only
+  # their gates' enables, came 110 and 75 ps after every other group, and
+  # trimming all groups up to them only added latency, and with it 5% of
+  # derate on every port path.
   set latest $mean
-  foreach trim $trims {
-    set latest [expr {max($latest, [lindex $trim 1])}]
+  set last   none
+  foreach group $groups {
+    lassign $group pin kind sinks
+    if {$kind in {buffer split} && [llength $sinks] == 1} {
+      continue
+    }
+    set arrival [group_arrival $kind $sinks $latency]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+      set last   "$kind [lindex $sinks 0]"
+    }
   }
   set target [expr {min($latest, $mean + $::trim_reach)}]
-  utl::info FLW 79 [format "Registers' mean %.0f ps, latest group %.0f ps at SS." $mean $latest]
+  foreach group $groups {
+    lassign $group pin kind sinks
+    set arrival [group_arrival $kind $sinks $latency]
+    if {$arrival ne "" && $arrival > $target - 100} {
+      utl::info FLW 82 [format "Late group: %s %s and %d more at %.0f ps" $kind [lindex $sinks 0] [expr {[llength $sinks] - 1}] $arrival]
+    }
+  }
+  utl::info FLW 79 [format "Registers' mean %.0f ps, latest group %.0f ps (%s), target %.0f ps at SS." \
+    $mean $latest $last $target]
 
   set index 0
   set added 0
-  foreach trim $trims {
-    lassign $trim iterm mean
-    set count [expr {int(round(($target - $mean) / $::trim_step))}]
-    if {$count > 0} {
-      insert_trim $iterm $count [incr index]
-      incr added $count
-      utl::info FLW 76 [format "Trim %s at %.0f ps: %d buffers" \
-        [[$iterm getInst] getName] $mean $count]
+  for {set round 0} {$round < $::trim_rounds} {incr round} {
+    if {$round} {
+      lassign [register_latencies] latency mean
+    }
+    set count_round 0
+    set next {}
+    foreach group $groups {
+      lassign $group pin kind sinks
+      set arrival [group_arrival $kind $sinks $latency]
+      set count [expr {$arrival eq "" ? 0 : int(round(($target - $arrival) / $::trim_step))}]
+      if {$count > 0} {
+        incr index
+        if {$kind eq "split"} {
+          set pin [split_registers {*}$pin $index]
+          set kind buffer
+          incr count -1
+          incr count_round
+        }
+        insert_trim $pin $count $index
+        incr count_round $count
+        utl::info FLW 76 [format "Trim round %d: %s %s at %.0f ps, %d buffers" \
+          $round $kind [[$pin getInst] getName] $arrival $count]
+      }
+      lappend next [list $pin $kind $sinks]
+    }
+    set groups $next
+    incr added $count_round
+    detailed_placement
+    if {!$count_round} {
+      break
     }
   }
-  utl::info FLW 75 [format "Trimmed %d clock groups to %.0f ps at SS with %d buffers." $index $target $added]
+  lassign [register_latencies] latency mean
+  set spread {}
+  foreach group $groups {
+    lassign $group pin kind sinks
+    set arrival [group_arrival $kind $sinks $latency]
+    if {$arrival ne ""} {
+      lappend spread [list $arrival "$kind [lindex $sinks 0]"]
+    }
+  }
+  set spread [lsort -real -index 0 $spread]
+  utl::info FLW 75 [format "Trimmed to %.0f ps at SS with %d buffers: groups from %.0f ps (%s) to %.0f ps (%s), registers' mean %.0f ps." \
+    $target $added {*}[lindex $spread 0] {*}[lindex $spread end] $mean]
 }
 
 # -----------------------------------------------------------------------------
