@@ -225,3 +225,25 @@ The whole sign-off runs that were recorded by the command are in
      - 19,664
      - 152.928 x 507.060 die
      - top_backend.rst, section 6
+   * - route-part-8
+     - swz_part
+     - ECO, stopped
+     - +38.3 (flow)
+     - 0
+     - +9.2 (flow, FF)
+     - 0
+     - 12 after route, 13 after ECO
+     - \-
+     - 11,824 core, 45.86% placed
+     - partition_backend.rst, section 9
+   * - route-top-6
+     - lomond_swz
+     - GDS, views, sign-off
+     - -24.3 (sign-off)
+     - -522.2
+     - -20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 20,039
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 7

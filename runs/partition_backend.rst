@@ -390,3 +390,42 @@ static drop 0.587% VDD and 0.543% VSS (4.11 mV at a bank 2 clock buffer);
 clock slew 48.6 ps at TT, port skew 27.2 ps; 90.05 mW; 197,419 um of wire;
 25,038 cells. ``make clockslew`` read 59.1 ps at SS and ``make utilization``
 45.86% placed.
+
+9 Routing keep-outs at the corner (route-part-8, failed)
+========================================================
+
+Two attempts were made on the markers of route-part-7 with routing
+obstructions at the band-facing west corners of banks 4 and 0, held only
+while the router ran: M2 and M3 0.08 to 0.16 um round the corner, and M4
+on the first track above the bank's edge for 0.86 um along it, the tracks
+that the markers used.
+
+In the patch stage alone, on route-part-7's ECO database, the 6 marked nets
+and the 10 nets whose wires crossed the keep-outs were routed again. The
+router stood at 34 violations after its third round (about 20 minutes),
+and the run was stopped.
+
+In the route, ECO and patch stages together (``make views LEVEL=swz_part
+THREADS=8`` with the keep-outs in the partition's route hook), the
+detailed route ended at 12 markers after 20 rounds (7 in route-part-7)
+and the ECO route at 13 (6 in route-part-7), all within 2 um of bank 4's
+corner (x 7.0 to 9.3 um, y 34.2 to 35.3 um); the corner has too few tracks
+left for the wires that turn there once the keep-outs take theirs. Timing
+was as before (setup +38.3 ps at SS, hold +9.2 ps at FF after the ECO).
+The run was stopped before its patch, the keep-outs were taken out of the
+flow, and the partition of route-part-7 stands. Its route and ECO
+databases in the build folder are those of this run, so the partition's
+route stage is marked to run again.
+
+A third attempt took the patch stage wider, with no keep-outs: on
+route-part-7's ECO database, every net whose wires crossed a box 1 um
+round each marker (found by a rule check against a temporary obstruction
+over the box) was routed again, 56 nets in all. The router fell from 529
+violations to 222 after 15 of its 20 rounds, and the run was stopped.
+
+The three attempts since route-part-5 (the grid pair moved, the corner
+blockages, and these keep-outs and wider patches) leave the cause in the
+floorplan: the corner where the west channel turns into the band holds more
+wires than its tracks. More room there, such as a deeper halo at the
+band-facing edges of the west column, needs the partition to be placed
+again and is the next step.

@@ -466,3 +466,105 @@ SS, 57.4 at TT, 54.9 at FF (partition 59.1, 53.2, 52.3), within 80 ps;
 SS and -2.3 ps hold at FF, on the same input-port paths as the top's own run
 (the flat run reads the partitions' parasitics where the top's reads their
 Liberty views).
+
+7 Trim by groups and late branches (route-top-6)
+================================================
+
+The tree stage's trim was rewritten for the three faults that section 6
+found (``doc/clock_trees.rst``, section 3.3): a chain now goes between a
+buffer and its own registers where the buffer drives further buffers, so
+no trim delays another group; the macros' clock buffers form groups of
+their own; the trim is measured again after each round at 25 ps a
+buffer; and a lone register does not set the target. ``make views
+LEVEL=lomond_swz THREADS=6 BLOCK_STAGE=synth`` built the top from its
+placed database on the views of route-part-7, with the flow of this
+section's commit. Timing per step (ps):
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   7_cts      tree built                      -114.9   -1564.4    -104.5  -61288.6     -71.8  -58434.5
+   7_cts      setup and hold repaired           -7.8     -19.4     -26.6     -26.6     -10.8     -34.7
+   8_route    global route                     -23.3    -528.9     -32.0     -32.0     -18.4    -136.4
+   8_route    detailed route, extracted        -31.3   -1197.6     -34.8    -109.9     -45.6    -679.7
+   8_eco      repaired, extracted              -23.1    -404.7      -6.3      -8.1     -22.0    -144.5
+   9_final    final, extracted                 -23.1    -404.7      -6.3      -8.1     -22.0    -144.5
+
+The trim's target fell from 751 to 699 ps at SS (the latest group of
+more than one register, the fill buffer's line registers behind one gate),
+with 568 trim buffers (480 in route-top-5); the enable registers of
+partitions 2 and 3, at 751 and 715 ps, were left late. Global routing had
+no overflow (M3 32.0%, M5 27.4%, M7 11.2%), the route took 36 minutes and
+left no marker, and the ECO took 27 minutes.
+
+Once routed, the tree reached the 2,048 dispatch data registers about
+10 ps after the registers' mean at SS and the groups of the cap and the
+spine 15 to 37 ps before it, since placement parasitics had underestimated
+the clock wires into the partitions' channels. A script of this run's
+own, reading the routed database with the registers that sign-off's audit
+lists on port paths, found one port register out of the 50 ps window:
+``u_dispatch_3.desc_valid`` (a scan chain's last register, so a port
+register through ``scan_out``) 56.6 ps after the mean, at the end of a
+branch of nine BUFx3 and BUFx6f wire buffers with up to 55 ps of slew. The
+ECO now steps up each buffer on the clock path of a register more than
+35 ps after the mean whose loads see more than 30 ps of slew, after its
+timing repair (``size_late_clock_branches``); here 24 steps in two rounds.
+On the final database the same script reads the port registers within
+46.4 ps of the mean at SS.
+
+A routed trim was tried as well in the ECO, before its repair: one trim
+buffer for each 25 ps that a clock net's registers came before the mean,
+92 buffers on 88 nets. The port registers then stood within 38.7 ps of
+the mean, but the hold repair that followed put delay cells on the input
+paths of the later registers, and setup at SS fell to -28.8 ps (TNS
+-1,407.8 against -404.7). It was taken out.
+
+The misses left are the interface paths. ``fill_valid`` to the fill
+buffer's level register carries 300 ps of logic after the 550 ps input
+budget; ``fill_data`` to the input registers carries up to three hold
+delay cells (87 ps each at SS), put in by the tree stage's hold repair on
+placement parasitics and by the ECO's, although ``fill_data[218]`` keeps
+64 ps of hold slack at FF once routed; and ``cmd_data`` to the store's address and
+the command register misses hold by up to 20.6 ps at FF, where the ECO's
+hold repair found no room within the setup margin. Each port path is
+timed with 5% derate on both sides of a clock path of about 745 ps and no
+common path credited, about 75 ps at SS and 45 ps at FF, so the window
+between the 550 ps budget at SS and the hold at FF is narrow.
+
+``signoff run signoff/lomond_swz.toml --record -j 10`` gave SIGNOFF OPEN
+with 25 checks passed, clocks now among them (port skew 46.4 ps at SS,
+clock slew 38.6 ps at TT), with routing, DRC, LVS and the SDC. A first
+run had failed electrical on one pin that no pending row listed, and was
+run again with the row added. The misses:
+
+.. code-block:: text
+
+   slack       setup -24.3 ps at SS, 105 endpoints, all from input ports
+                 (fill_valid to level[6], fill_data to 99 input registers,
+                 cmd_valid and cmd_data to clock_gate_0, cmd_ready and the
+                 store's address by 2.7 ps at most)
+               hold -20.0 ps at FF, -6.0 at TT, -1.8 at SS, cmd_data to the
+                 store's address and u_seq.command_fields
+   electrical  u_dispatch_3.wr_data[105] SI at 326.4 ps at SS (limit 320)
+   ir          VDD 5.22%, VSS 5.64% (section 3.2)
+   levels      the partition's run (route-part-7) is not a pass
+
+Figures: 456.2 mW with the four partitions, 25,008 timed endpoints,
+486,545 um of wire, 20,039 cells (228 SLVT), mean clock latency 744.8 ps at
+SS.
+
+Own checks on route-top-6 with route-part-7: ``make clockslew`` 64.9 ps at
+SS, 54.3 at TT, 51.2 at FF, within 80 ps; ``make slvt_share`` 1.1% at the
+top and 0.5% overall; ``make idle_power`` 4.80% (5.28 mW of 109.9 mW);
+``make ir_margin`` 7.26% and 7.73% against 3%; ``make scanshift`` 37 chains
+of 21,328 flops shift on the final netlists, its broken copy failing;
+``make bumps``, ``make pins_order`` and ``make utilization`` pass (10.80 um
+channels); ``make flat_timing`` -28.2 ps setup at SS on 164 endpoints
+(the worst are the top's input ports; the others were not read) and
+-21.8 ps hold at FF.
+
+The next steps at the top are the interface paths: the tree stage's hold
+repair left to the ECO, so that delay cells are placed on routed
+parasitics only, and the fill buffer's level logic restructured or its
+register moved beside the fill port. Sign-off's electrical miss calls for
+the ECO's slew target below 300 ps at the top.
