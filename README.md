@@ -21,7 +21,8 @@ by the final stage (`make final`).
 Lomond-swz is **not signed off**. Both levels have been taken to GDS and
 through whole runs of the sign-off command (`signoff run --record`); neither
 run is a SIGNOFF PASS. The figures below come from commit 8d903ef (flow)
-and the runs `route-part-7` and `route-top-6` (`runs/`).
+and the runs `route-part-7` and `route-top-6` (`runs/`). The fresh-clone
+run of `.ci/run` at commit 592b69a passed its 14 steps in 8 minutes.
 
 The partition (run `route-part-7`, SIGNOFF OPEN, 26 checks passed) passes
 every check but one: timing at every corner and mode (setup +21.8 ps at SS,
