@@ -514,8 +514,9 @@ On the final database the same script reads the port registers within
 
 A routed trim was tried as well in the ECO, before its repair: one trim
 buffer for each 25 ps that a clock net's registers came before the mean,
-92 buffers on 88 nets. The port registers then stood within 38.7 ps of
-the mean, but the hold repair that followed put delay cells on the input
+92 buffers on 88 nets. In a trial on the routed database, before the ECO
+route, the port registers then stood within 38.7 ps of the mean, but in
+the ECO the hold repair that followed put delay cells on the input
 paths of the later registers, and setup at SS fell to -28.8 ps (TNS
 -1,407.8 against -404.7). It was taken out.
 
@@ -525,7 +526,7 @@ budget; ``fill_data`` to the input registers carries up to three hold
 delay cells (87 ps each at SS), put in by the tree stage's hold repair on
 placement parasitics and by the ECO's, although ``fill_data[218]`` keeps
 64 ps of hold slack at FF once routed; and ``cmd_data`` to the store's address and
-the command register misses hold by up to 20.6 ps at FF, where the ECO's
+the command register misses hold by up to 20.0 ps at FF, where the ECO's
 hold repair found no room within the setup margin. Each port path is
 timed with 5% derate on both sides of a clock path of about 745 ps and no
 common path credited, about 75 ps at SS and 45 ps at FF, so the window
