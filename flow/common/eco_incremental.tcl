@@ -14,6 +14,11 @@ source $::env(FLOW_DIR)/common/backend_checks.tcl
 source $::env(FLOW_DIR)/common/backend_route.tcl
 source $::env(FLOW_DIR)/common/backend_eco.tcl
 
+# In route-top-6 a scan input fed over 86 um from the previous register of
+# its chain read 326.4 ps at SS in sign-off, against the kit's 320 ps,
+# after this stage had sized for 300 ps, so the top sizes for 270 ps.
+set ::eco_slew_limit 270
+
 set ::clock_tree_built 1
 open_stage 8_route
 unset_case_analysis [get_ports scan_en]
