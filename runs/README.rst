@@ -247,3 +247,14 @@ The whole sign-off runs that were recorded by the command are in
      - 20,039
      - 152.928 x 507.060 die
      - top_backend.rst, section 7
+   * - route-top-7
+     - lomond_swz
+     - GDS, views, sign-off
+     - -26.2 (sign-off)
+     - -716.5
+     - -20.0 (sign-off, FF)
+     - 0
+     - 0
+     - 20,039
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 8

@@ -569,3 +569,38 @@ repair left to the ECO, so that delay cells are placed on routed
 parasitics only, and the fill buffer's level logic restructured or its
 register moved beside the fill port. Sign-off's electrical miss calls for
 the ECO's slew target below 300 ps at the top.
+
+8 Slew target of the top's ECO (route-top-7)
+============================================
+
+The ECO of the top now sizes drivers for 270 ps of slew instead of 300 ps,
+for the scan input that sign-off read at 326.4 ps in route-top-6: its net
+runs 86 um from ``u_dispatch_2.desc_data[16]`` to
+``u_dispatch_3.wr_data[105]`` (24.6 fF) behind an SDFHx1. ``make views
+LEVEL=lomond_swz THREADS=6 BLOCK_STAGE=synth`` ran the ECO again on the
+routed database of route-top-6 and took the top to its views. The slew
+sizing resized 117 drivers for 308 pins over 270 ps, the repair changed
+989 nets (793 before) and the ECO route left no marker:
+
+.. code-block:: text
+
+   Stage      Step                            WNS ss    TNS ss   hold ss    THS ss   hold ff    THS ff
+   8_eco      repaired, extracted              -23.1    -387.1      -6.4      -8.2     -21.9    -143.3
+
+``signoff run signoff/lomond_swz.toml --record -j 10`` gave SIGNOFF OPEN
+with 26 checks passed, electrical among them (the scan input at 279.6 ps),
+and slack, ir and levels open. Setup at SS is -26.2 ps on 129 endpoints
+(TNS -716.5 ps), all from input ports as before (``fill_valid`` to the
+level register, ``fill_data`` to 122 input registers at -20.1 ps,
+``cmd_valid`` and ``cmd_data`` at -4.4 ps at most); hold is -20.0 ps at
+FF, -5.6 ps at TT and -3.6 ps at SS on ``cmd_data``. Port skew 46.3 ps at
+SS, clock slew 38.6 ps at TT, 456.2 mW, 486,702 um of wire, 20,039
+cells. The drop is as in route-top-6 (5.22% and 5.64%).
+
+Own checks: ``make clockslew`` 64.9, 54.3 and 51.2 ps at SS, TT and FF;
+``make slvt_share`` 1.1% at the top, 0.5% overall; ``make scanshift``,
+``make pins_order``, ``make utilization`` and ``make bumps`` pass;
+``make flat_timing`` -27.9 ps setup at SS on 158 endpoints (the worst are
+the top's input ports; the others were not read), -4.7 ps hold at SS and
+-21.7 ps at FF; ``make idle_power`` 4.80% (5.28 mW of 109.9 mW);
+``make ir_margin`` 7.26% and 7.73% against 3%.
