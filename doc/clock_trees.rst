@@ -144,6 +144,14 @@ of the tree stage its registers came within 688 to 743 ps at SS on
 placement parasitics (mean 712 ps), apart from the two enable registers
 left late (748 and 778 ps).
 
+Placement parasitics underestimate the clock wires into the partitions'
+channels, so once routed the dispatch registers come about 10 ps after the
+mean and the groups of the cap and the spine 15 to 37 ps before it
+(route-top-6). The ECO therefore steps up each buffer on the clock path of
+a register more than 35 ps after the mean whose loads see more than 30 ps
+of slew, which brought the latest port register from 56.6 to 46.4 ps
+after the mean at SS.
+
 Every register on a port path is timed against the mean arrival, with 5%
 of derate on each side of its clock path and no common path credited to
 the port's reference, so each 100 ps of latency costs about 10 ps of
