@@ -150,7 +150,11 @@ mean and the groups of the cap and the spine 15 to 37 ps before it
 (route-top-6). The ECO therefore steps up each buffer on the clock path of
 a register more than 35 ps after the mean whose loads see more than 30 ps
 of slew, which brought the latest port register from 56.6 to 46.4 ps
-after the mean at SS.
+after the mean at SS. Before that, it takes out the trim buffer nearest
+each register more than 35 ps after the mean, where every register below
+that buffer stays within 35 ps of it. In route-top-11 this took the APB
+holding registers, behind two trim buffers and a clock gate, from 55.2 to
+37.4 ps of port skew.
 
 Every register on a port path is timed against the mean arrival, with 5%
 of derate on each side of its clock path and no common path credited to
@@ -162,6 +166,16 @@ the target from 751 to 699 ps.
 3.4 SRAM clock pins
 -------------------
 
-The clock pins of the fill buffer's and the store's macros are sinks of the
-register tree, each behind one BUFx4 (``buffer_macro_clocks``), as in the
-partition.
+The clock pins of each of the fill buffer's and the store's macros stand
+behind one BUFx4 (``buffer_macro_clocks``), as in the partition. Left on the
+clock, these buffers were put by the tree builder on the tree that it builds
+for macros, beside the partition pins, which shares only its root with the
+registers' tree: in route-top-10 the store's clock passed none of the port
+registers' buffers. The buffers are therefore taken off the clock while the
+tree is built and then hung on the nearest leaf buffer of the register tree
+that drives register clock pins with no clock gate above it
+(``hang_macro_clocks``). The latency trim then pads each macro like any
+other group. In the tree stage of route-top-13 this took setup after the
+repair from -16.7 to -1.5 ps at SS, and hold from -56.1 to -24.4 ps at SS
+and from -41.2 to -39.0 ps at FF, against the same netlist with the buffers
+left to the builder (route-top-12, stopped after its tree).

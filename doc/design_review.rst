@@ -9,7 +9,8 @@ The plan was reviewed against the requirements before design work. Each finding
 was worked through as a concrete failing case, and the plan was changed as
 given below. No requirement was relaxed. DR-1 to DR-12 are the findings of that
 review, DR-13 is a change made while fixing them, and DR-14 to DR-17 came from
-a second reading of the fixed plan.
+a second reading of the fixed plan. DR-18 is a change made after RTL freeze
+for a timing miss of the routed top; it has not been through a second review.
 
 Tests are runs of the top-level testbench (``test=...``), the unit testbenches
 of the network (``swz_benes_tb``) and the partition (``swz_part_tb``), or
@@ -199,3 +200,16 @@ The findings are listed in the following table.
      - ``test=idle`` (FILLs outstanding without fill data), then idle power
        on the final netlist
      - passes
+   * - DR-18 Store address selected by ``cmd_valid``
+     - The store's address mux was selected by the accept, so ``cmd_valid``
+       reached the macro's address pins. With 550 ps of input budget, the
+       macro's 50 ps of hold and 5% derate on clock paths that share only
+       their root, that path needed at least 130 ps at FF and at most about
+       310 ps at SS, which no delay met (route-top-10, -83.3 ps of hold).
+     - high
+     - The mux is selected by the registered ``cmd_ready``, so the store
+       reads in every cycle in which the port is ready. An APB store access
+       takes a cycle in which ``cmd_ready`` is low, forcing one after 8
+       cycles.
+     - ``test=apb``, ``test=peak``, sign-off timing of the routed top
+     - passes on RTL

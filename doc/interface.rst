@@ -214,8 +214,8 @@ Commands dispatch in the order accepted. A PERMUTE with an empty mask and a
 FENCE that names nothing are accepted with no effect.
 
 The descriptor index in ``cmd_data[8:0]`` goes straight to the descriptor
-store, which is read in the cycle that accepts any command. The read data
-are used only for a PERMUTE.
+store, which is read at that index in every cycle in which ``cmd_ready`` is
+high. The read data are used only for an accepted PERMUTE.
 
 5 Descriptors
 =============
@@ -443,9 +443,9 @@ shared by all entries and is not reset. A read of either half reads the
 entry in one store cycle.
 
 The store serves the command port first. An APB store access takes the
-first store cycle in which no command is accepted, and one that has waited 8
-``clk`` cycles makes ``cmd_ready`` low for one cycle and takes that store
-cycle.
+first ``clk`` cycle in which ``cmd_ready`` is low, and one that has waited 8
+cycles makes ``cmd_ready`` low for one cycle and takes that cycle. An access
+to an idle command port with ``cmd_ready`` high therefore waits 8 cycles.
 
 10 Clocks, resets and modes
 ===========================

@@ -164,19 +164,30 @@ enable on ``test_mode``.
 
 ``cmd_ready`` comes from a register. The descriptor index field
 (``cmd_data[8:0]``) goes straight from the port to the address pins of the
-store, which is read in each cycle that accepts a command, whatever its type.
-The data are used only when the command is a PERMUTE. The rest of the command
-is captured at the same edge by the command register beside the store. This
-speculative read saves the input register in front of the store that would
-otherwise add a cycle to each PERMUTE. It is also why the store stands beside
-the command pins. The input delay of 550 ps leaves about 360 ps from the pins
-to the address pins of the store, after uncertainty and setup.
+store, which is read in each cycle in which ``cmd_ready`` is high, whether or
+not a command is accepted. The data are used only when an accepted command is
+a PERMUTE. The rest of the command is captured at the same edge by the
+command register beside the store. This speculative read saves the input
+register in front of the store that would otherwise add a cycle to each
+PERMUTE. It is also why the store stands beside the command pins. The input
+delay of 550 ps leaves about 360 ps from the pins to the address pins of the
+store, after uncertainty and setup.
+
+The store's address select is ``cmd_ready`` rather than the accept
+(``cmd_valid`` and ``cmd_ready``), so that no store pin depends on
+``cmd_valid``. With the accept as select, the path from ``cmd_valid`` to the
+address pins had to be at least 130 ps long at FF for the macro's 50 ps of
+hold, after 5% derate on each side of clock paths that share only their
+root, and at most about 310 ps at SS for setup, and no delay met both on the
+routed top (run route-top-10). The index legs have well over 100 ps of setup
+to spare, so their hold is met with delay cells. The cost is a store read in
+every cycle in which the command port is idle with ``cmd_ready`` high.
 
 The store holds 512 descriptors of 64 bits in two ``fakeram_256x64``
 single-port macros, selected by index bit 8. Commands take the store first. An
-APB store access takes the first store cycle in which no command is accepted,
-and one that has waited 8 ``clk`` cycles holds ``cmd_ready`` low for one cycle
-and takes that cycle. The macros have no write mask, so a descriptor is written
+APB store access takes the first cycle in which ``cmd_ready`` is low, and one
+that has waited 8 ``clk`` cycles holds ``cmd_ready`` low for one cycle and
+takes that cycle. The macros have no write mask, so a descriptor is written
 through a 32-bit holding register (``STORE_LO``) and committed as 64 bits by
 the write of ``STORE_HI``.
 

@@ -44,8 +44,14 @@ module swz_seq (
 
   logic accept;
 
-  assign accept       = cmd_valid & cmd_ready;
-  assign command_read = accept;
+  assign accept = cmd_valid & cmd_ready;
+
+  // The store reads at the index on cmd_data in every cycle in which
+  // cmd_ready is high, and the data are used only where a command was
+  // accepted. Its address select is then a register: selected by cmd_valid,
+  // which arrives 550 ps into the cycle, the address pins had no delay that
+  // met both their setup and their 50 ps of hold at the top (route-top-10).
+  assign command_read = cmd_ready;
 
   // ---------------------------------------------------------------------------
   // Command register
@@ -174,21 +180,21 @@ module swz_seq (
   // ---------------------------------------------------------------------------
   // Store arbitration
   // ---------------------------------------------------------------------------
-  // An APB store access takes the first cycle without a command. After it has
-  // lost eight cycles, cmd_ready is held low for one cycle to give it the
-  // store.
+  // An APB store access takes the first cycle in which cmd_ready is low.
+  // After it has waited eight cycles, cmd_ready is held low for one cycle to
+  // give it the store.
   logic [2:0] store_wait;
   logic       store_force;
 
-  assign store_grant = store_request & ~accept;
-  assign store_force = store_request & (store_wait == 3'd7);
+  assign store_grant = store_request & ~cmd_ready;
+  assign store_force = store_request & cmd_ready & (store_wait == 3'd7);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_wait <= '0;
     end else if (store_grant) begin
       store_wait <= '0;
-    end else if (store_request && accept && !store_force) begin
+    end else if (store_request && cmd_ready && !store_force) begin
       store_wait <= store_wait + 3'd1;
     end
   end
@@ -204,7 +210,8 @@ module swz_seq (
 
   assign ready_if_idle   = (credit_room_if_idle == 4'hf)
                          & fill_room_if_idle
-                         & ~fence_hold_next;
+                         & ~fence_hold_next
+                         & ~store_force;
   assign ready_if_accept = (credit_room_if_accept == 4'hf)
                          & fill_room_if_accept
                          & ~fence_hold_next

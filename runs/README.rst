@@ -313,3 +313,58 @@ The whole sign-off runs that were recorded by the command are in
      - 20,253
      - 152.928 x 507.060 die
      - top_backend.rst, section 11
+   * - route-top-11
+     - lomond_swz
+     - GDS, views (ECO again), sign-off of slack and clocks
+     - -53.3 (sign-off)
+     - -294.0
+     - -58.0 (sign-off)
+     - 0
+     - 0
+     - \-
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 12
+   * - route-top-12
+     - lomond_swz
+     - tree, stopped
+     - -16.7 (flow)
+     - -96.1
+     - -41.2 (flow, FF)
+     - \-
+     - \-
+     - \-
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 13
+   * - route-top-13
+     - lomond_swz
+     - GDS, views, sign-off of slack and clocks
+     - -34.0 (sign-off)
+     - -82.8
+     - -14.6 (sign-off)
+     - 0
+     - 0
+     - \-
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 13
+   * - route-top-14
+     - lomond_swz
+     - GDS, views (trial, not signed off)
+     - -70.6 (flow)
+     - -136.8
+     - -28.1 (flow, FF)
+     - 0
+     - 0
+     - \-
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 14
+   * - route-top-15
+     - lomond_swz
+     - GDS, views, sign-off
+     - -34.0 (sign-off)
+     - -82.6
+     - +0.8 (sign-off)
+     - 0
+     - 0
+     - 19,306
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 15

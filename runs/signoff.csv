@@ -1,32 +1,32 @@
 name,figure,value
-lomond_swz,bench_cycles,3006
-lomond_swz,bench_idle_from_ns,934.3
-lomond_swz,bench_idle_to_ns,3754.3
+lomond_swz,bench_cycles,3066
+lomond_swz,bench_idle_from_ns,964.3
+lomond_swz,bench_idle_to_ns,3784.3
 lomond_swz,bench_latency_cycles,9
 lomond_swz,bench_one_slice_gbps,64
-lomond_swz,bench_peak_from_ns,1066.5
-lomond_swz,bench_peak_to_ns,2919.5
+lomond_swz,bench_peak_from_ns,1126.5
+lomond_swz,bench_peak_to_ns,2979.5
 lomond_swz,bench_throughput_gbps,256
-lomond_swz,cell_area_um2,2882.23
+lomond_swz,cell_area_um2,2781.78
 lomond_swz,core_area_um2,76504.2
 lomond_swz,die_area_um2,77543.7
 lomond_swz,excepted_endpoints,324
 lomond_swz,exceptions,12
-lomond_swz,hold_slack_ns,-0.083297
+lomond_swz,hold_slack_ns,0.000836
 lomond_swz,max_delays_ns,1
 lomond_swz,period_ns,1
-lomond_swz,power_mw,456.033
-lomond_swz,setup_slack_ns,-0.060813
-lomond_swz,synth_cells,8651
+lomond_swz,power_mw,455.455
+lomond_swz,setup_slack_ns,-0.033955
+lomond_swz,synth_cells,8638
 lomond_swz,timed_endpoints,25008
-lomond_swz,wire_length_um,492664
-swz_part,bench_cycles,3006
-swz_part,bench_idle_from_ns,934.3
-swz_part,bench_idle_to_ns,3754.3
+lomond_swz,wire_length_um,491826
+swz_part,bench_cycles,3066
+swz_part,bench_idle_from_ns,964.3
+swz_part,bench_idle_to_ns,3784.3
 swz_part,bench_latency_cycles,9
 swz_part,bench_one_slice_gbps,64
-swz_part,bench_peak_from_ns,1066.5
-swz_part,bench_peak_to_ns,2919.5
+swz_part,bench_peak_from_ns,1126.5
+swz_part,bench_peak_to_ns,2979.5
 swz_part,bench_throughput_gbps,256
 swz_part,cell_area_um2,3505.78
 swz_part,core_area_um2,11824.5

@@ -138,6 +138,117 @@ proc size_late_clock_branches {} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock nets
+# -----------------------------------------------------------------------------
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Buffers and gates from a clock input up to the port, nearest first
+proc clock_drivers {iterm} {
+  set drivers {}
+  while {[set net [$iterm getNet]] ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    lappend drivers $driver
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$driver findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $drivers
+}
+
+# -----------------------------------------------------------------------------
+# Late trimmed groups
+# -----------------------------------------------------------------------------
+# The tree stage trims groups that come early on placement parasitics, and
+# once routed some of them come late. In route-top-10 the APB holding
+# registers, behind two trim buffers and a clock gate, came 55.2 ps after
+# the registers' mean at SS against the 50 ps port skew limit. The trim
+# buffer nearest each register more than late_clock_margin ps after the
+# mean is taken out where every register below it then stays within
+# late_clock_margin of the mean, at trim_delay ps a buffer (route-top-10).
+set trim_delay 25
+
+proc untrim_late_groups {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means [lindex [dict keys $means] 0]]
+  set latency [dict create]
+  dict for {pin corners} $pins {
+    dict set latency [get_full_name $pin] [expr {([dict get $corners [lindex [dict keys $corners] 0]] - $mean) * 1e12}]
+  }
+  set trims [dict create]
+  dict for {name offset} $latency {
+    if {$offset <= $::late_clock_margin} {
+      continue
+    }
+    foreach driver [clock_drivers [sta::sta_to_db_pin [get_pins $name]]] {
+      if {[regexp {^trim_} [$driver getName]]} {
+        dict set trims [$driver getName] $driver
+        break
+      }
+    }
+  }
+  set removed 0
+  dict for {name trim} $trims {
+    # Every register below the trim buffer
+    set earliest 1e9
+    set nets [list [[$trim findITerm Y] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set full "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $latency $full]} {
+          set earliest [expr {min($earliest, [dict get $latency $full])}]
+        } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {$earliest - $::trim_delay < -$::late_clock_margin} {
+      continue
+    }
+    set input  [[$trim findITerm A] getNet]
+    set output [[$trim findITerm Y] getNet]
+    foreach iterm [net_loads $output] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  utl::info FLW 99 "Late trimmed groups: $removed of [dict size $trims] trim buffers removed."
+}
+
+# -----------------------------------------------------------------------------
 # Port paths
 # -----------------------------------------------------------------------------
 # An input port's budget runs from the registers' mean clock arrival, so a
@@ -248,21 +359,120 @@ proc delay_port_captures {} {
 }
 
 # -----------------------------------------------------------------------------
+# Hold on the leg with setup to spare
+# -----------------------------------------------------------------------------
+# repair_timing -hold buffers an endpoint's own input, so a miss whose
+# endpoint is short of setup through another input stays: in route-top-10
+# cmd_data[7] reached the store's address 79 ps short of hold at FF through
+# one AO21, whose other input, from cmd_valid, had 76 ps of setup slack.
+# For each hold miss, the input pin along its path with the most setup
+# slack gets a delay cell beside that pin, the largest of leg_cells that
+# keeps leg_margin ps of setup slack there, for up to leg_rounds rounds. A
+# pin with less than leg_floor ps of setup slack gets none: on the routed
+# top a floor of 30 ps let later cells on the same paths take the store's
+# write enable 50 ps past setup once estimated again. The cells are not
+# judged again on fresh placement estimates: in route-top-13 those read the
+# store's address legs 40 ps past setup and made them buffers, and once
+# routed those paths had 96 ps of setup slack while their hold missed by
+# 14 to 29 ps.
+set leg_cells  {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set leg_margin 5
+set leg_floor  60
+set leg_rounds 8
+
+# Endpoint and input pins of each hold miss at FF and SS. A path object
+# does not outlive the next search, so its pins are read at once.
+proc hold_miss_legs {} {
+  set legs {}
+  foreach corner {ff ss} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_margin \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+      lappend legs $pins
+    }
+  }
+  return $legs
+}
+
+proc delay_hold_legs {} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0
+  for {set round 0} {$round < $::leg_rounds} {incr round} {
+    set legs [hold_miss_legs]
+    set chosen {}
+    foreach pins $legs {
+      set best ""
+      set best_slack -1e9
+      foreach name $pins {
+        set slack [get_property [get_pins $name] slack_max]
+        if {$slack > $best_slack} {
+          set best $name
+          set best_slack $slack
+        }
+      }
+      if {$best ne "" && $best_slack >= $::leg_floor && $best ni $chosen} {
+        lappend chosen $best
+      }
+    }
+    foreach name $chosen {
+      set pin  [get_pins $name]
+      set net  [get_nets -of_objects $pin]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell [lindex $::leg_cells 0] -net $net -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_leg -net_name hold_leg_net
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      foreach master [lrange $::leg_cells 1 end] {
+        if {[get_property [get_pins [get_full_name $cell]/Y] slack_max] >= $::leg_margin} {
+          break
+        }
+        [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    utl::info FLW 100 "Hold legs, round $round: [llength $legs] misses, [llength $chosen] delay cells."
+    incr total [llength $chosen]
+    if {![llength $chosen]} {
+      break
+    }
+  }
+
+  utl::info FLW 104 "Hold legs: $total delay cells."
+  return $total
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Setup is repaired by sizing and threshold swaps alone. Its rebuffering
 # found no buffered tree for the fill bus drivers (RSZ-0075) and then
 # crashed (signal 11) on the routed top.
-# Slew and late clock branches are repaired last, by sizing, since swapped
-# masters stop the hold repair (EST-0104) in the partition's ECO.
+# The clock changes come first, so that the port steps and the repair see
+# the final tree. Slew is repaired last, by sizing, since swapped masters
+# stop the hold repair (EST-0104) in the partition's ECO.
 global_route -start_incremental
+untrim_late_groups
+size_late_clock_branches
+estimate_parasitics -placement
+read_parasitics $level_dir/8_route.spef
+
+# The port budgets run from the registers' mean clock arrival, which
+# open_stage took before the routed parasitics and the clock changes were
+# in. In route-top-10 that put the reference 35 to 50 ps later than
+# sign-off's, so the constraints are read again.
+read_flow_constraints
+
 speed_up_hold_cells
 delay_port_captures
 repair_timing -setup -repair_tns 100 -setup_margin 0 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 size_slew_drivers
-size_late_clock_branches
 
 # The slew sizing makes hold cells buffers. In a trial of the port steps on
 # route-top-7's routed database, cmd_data[8] then missed hold at the command
@@ -271,6 +481,7 @@ size_late_clock_branches
 estimate_parasitics -placement
 read_parasitics $level_dir/8_route.spef
 repair_timing -hold -hold_margin $hold_margin
+delay_hold_legs
 
 # Cells that the repair neither made nor resized stay where they are, so
 # that their nets keep their wires. Where a resized cell finds no room among

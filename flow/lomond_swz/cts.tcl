@@ -34,6 +34,108 @@ set hold_margin  10
 set clock_wire_limit 40
 
 # -----------------------------------------------------------------------------
+# SRAM clock buffers
+# -----------------------------------------------------------------------------
+# The tree builder puts the SRAMs' clock buffers on the tree that it builds
+# for macros, beside the partition pins, and that tree shares only its root
+# with the registers' tree (route-top-10: the store's clock came through
+# clkbuf_0_clk, with none of the port registers' buffers). The buffers are
+# therefore taken off the clock while the tree is built, and then hung on
+# the nearest leaf of the register tree outside any clock gate, from where
+# the latency trim pads them like any other group.
+proc detach_macro_clocks {} {
+  set ::macro_clock_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_names} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![is_clock_input $iterm]} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]
+            && $driver ni $::macro_clock_buffers} {
+          lappend ::macro_clock_buffers $driver
+          [$driver findITerm A] disconnect
+        }
+      }
+    }
+  }
+}
+
+# Buffers that drive register clock pins and have no clock gate above them
+proc register_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || $inst in $::macro_clock_buffers} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {!$registers} {
+      continue
+    }
+    set gated 0
+    set driver $inst
+    while {$driver ne ""} {
+      set input [[$driver findITerm A] getNet]
+      set driver ""
+      if {$input eq "NULL"} {
+        break
+      }
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      if {$driver ne "" && ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+    }
+    if {!$gated} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+proc hang_macro_clocks {} {
+  set leaves [register_leaves]
+  foreach buffer $::macro_clock_buffers {
+    lassign [$buffer getLocation] x y
+    set nearest ""
+    set distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $span < $distance} {
+        set nearest $leaf
+        set distance $span
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 106 "No register leaf for [$buffer getName]"
+    }
+    [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+  }
+  utl::info FLW 107 "Hung [llength $::macro_clock_buffers] SRAM clock buffers on register leaves."
+}
+
+# -----------------------------------------------------------------------------
 # Partition clock pins
 # -----------------------------------------------------------------------------
 # Each partition's clock comes from its root clock gate alone, so the tree
@@ -43,6 +145,7 @@ set clock_wire_limit 40
 # Liberty view, and the tree holds the registers back to match. The gates
 # go back in front of the pins afterwards, on the net that reached each pin.
 proc before_clock_tree {} {
+  detach_macro_clocks
   set ::root_gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $::block_names} {
@@ -76,6 +179,7 @@ proc after_clock_tree {} {
     $pin connect $gated
     $gated setSigType CLOCK
   }
+  hang_macro_clocks
 
   # The builder leaves gates and buffers over the partitions, and only once
   # they are legal do the long wires show.
