@@ -12,7 +12,7 @@ and an APB3 port. The implementation is ASAP7, with 42 SRAM macros.
 ![swz_part routed](doc/images/swz_part_routed.png)
 
 The routed partition of run `route-part-10`, drawn by `scripts/layout_png.py`
-from its final DEF; the routed top of run `route-top-10` is
+from its final DEF; the routed top of run `route-top-15` is
 `doc/images/lomond_swz_routed.png`. Both pictures are generated files, made
 by the final stage (`make final`).
 
@@ -20,8 +20,9 @@ by the final stage (`make final`).
 
 The partition `swz_part` is **signed off**: run `route-part-10` gave
 SIGNOFF PASS with 27 checks. The block as a whole is **not signed off**:
-the top's run is SIGNOFF OPEN. The figures below come from commit c7cf83e
-(flow) and the runs `route-part-10` and `route-top-10` (`runs/`). The
+the top's run `route-top-15` is SIGNOFF OPEN, with timing and static IR
+drop open. The figures below come from the runs `route-part-10` and
+`route-top-15` (`runs/`) on the flow and RTL of commit 41b01b8. The
 fresh-clone run of `.ci/run` at commit 72763b4 passed its 14 steps in 12
 minutes.
 
@@ -33,14 +34,16 @@ at bank 4's corner went once the write data of the west column's banks
 entered beside their own rows and the rest opposite the band
 (`runs/partition_backend.rst`, sections 10 and 11).
 
-The top (run `route-top-10`, on route-part-10's views) passes routing, DRC,
-LVS, electrical, the levels check, the SDC and the macro views. It misses
-static IR drop (5.22% and 5.64% against 1.8%, `runs/top_backend.rst`
-section 3.2 reads the cause), timing (setup -60.8 ps at SS on a scan input
-path and -5.3 ps at `cmd_ready`, hold -83.3 ps from `cmd_data` to the
-store's address, whose model asks 50 ps of hold) and port skew (55.2 ps at
-one APB holding register against 50 ps). The fill port paths, which missed
-by up to 26.2 ps in route-top-7, now meet setup.
+The top (run `route-top-15`, on route-part-10's views) passes 27 checks:
+hold at every corner in both modes (+0.8 ps), clocks (port skew 44.9 ps),
+routing, DRC, LVS, electrical, the levels check, the SDC and the macro
+views. It misses setup by 34.0 ps at SS on 6 endpoints (a scan input's
+first hop, and `fill_valid` to the fill level) and static IR drop (5.19%
+and 5.63% against 1.8%, at 455.5 mW, 2.4 times the plan's estimate;
+`runs/top_backend.rst` section 3.2 reads the cause). Hold at the store's
+address, -83.3 ps in route-top-10, was closed by an RTL change after
+freeze (below) and the SRAM clocks' move onto the register tree
+(`runs/top_backend.rst`, sections 12 to 15).
 Every open item stands in `signoff/pending` with its figure. The runs are
 recorded in `runs/` (`partition_backend.rst`, `top_backend.rst`, and the
 command's own record, `runs/signoff.csv`). RTL freeze is declared below.
@@ -50,42 +53,49 @@ following table.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check, 009af6d | met on RTL |
-| Latency, read issue to row output | at most 10 cycles | 9 cycles for every op | bench `test=latency`, 009af6d | met on RTL |
-| One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, 009af6d | met on RTL |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.3 ps; top -60.8 ps (scan input path) and -5.3 ps (`cmd_ready` output) | sign-off slack, route-part-10 and route-top-10 (c7cf83e) | met in the partition, open at the top |
-| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.6 ps; top -83.3 ps, `cmd_data` to the store's address | same | met in the partition, open at the top |
-| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS, top 62.9 ps at SS (sign-off at TT: 27.8 and 43.5 ps) | `make clockslew` and sign-off clocks, route-part-10 and route-top-10 | met |
-| Clock port skew | 50 ps | partition 19.2 ps; top 55.2 ps at SS (one APB holding register) | sign-off clocks, route-part-10 and route-top-10 | met in the partition, open at the top |
-| SLVT share | at most 35% | partition 0.3%, top 0.8%, overall 0.4% | `make slvt_share`, route-part-10 and route-top-10 | met |
+| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check of route-top-15, 41b01b8 | met on RTL |
+| Latency, read issue to row output | at most 10 cycles | 9 cycles for every op | bench `test=latency`, same | met on RTL |
+| One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, same | met on RTL |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.3 ps; top -34.0 ps on 6 endpoints (`scan_in[32]`, `fill_valid` to the fill level, `cmd_data[0]`) | sign-off slack, route-part-10 and route-top-15 (41b01b8) | met in the partition, open at the top |
+| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.6 ps; top +0.8 ps | same | met |
+| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS, top 73.5 ps at SS (sign-off at TT: 27.8 and 50.4 ps) | `make clockslew` and sign-off clocks, route-part-10 and route-top-15 | met |
+| Clock port skew | 50 ps | partition 19.2 ps; top 44.9 ps at SS | sign-off clocks, route-part-10 and route-top-15 | met |
+| SLVT share | at most 35% | partition 0.3%, top 0.8%, overall 0.4% | `make slvt_share`, route-part-10 and route-top-15 | met |
 | Partition utilization | 46% placed | 45.90% placed | `make utilization`, route-part-10 | met |
-| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-10 | met |
+| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-15 | met |
 | Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
-| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized and 21,776 placed a partition, 8,651 synthesized at the top; routed, with tree, scan and repair cells, 25,026 a partition and 120,357 in the block | sign-off figures and `make slvt_share`, route-part-10 and route-top-10 | short as placed (listed in `signoff/pending`), no logic added |
-| Static IR at 1.25 x peak | at most 3% per rail | partition 0.457% VDD, 0.500% VSS at peak (its 0.6% share met); top 5.22% VDD and 5.64% VSS at peak against its 1.8% share; summed at 1.25 x peak 7.09% and 7.67% | sign-off ir of route-part-10 and route-top-10, `make ir_margin` | open at the top |
-| Idle standard-cell power | at most 15% of full load | 5.13% (5.63 mW idle, 109.8 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-10 and route-top-10 | met |
-| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-10 and route-top-10 | met |
-| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-10 | met |
-| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order`, route-part-10 and route-top-10 | met |
-| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run`; whole runs of route-part-10 and route-top-10 | met |
+| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized and 21,776 placed a partition, 8,651 synthesized at the top; routed, with tree, scan and repair cells, 25,026 a partition and 119,410 in the block | sign-off figures and `make slvt_share`, route-part-10 and route-top-15 | short as placed (listed in `signoff/pending`), no logic added |
+| Static IR at 1.25 x peak | at most 3% per rail | partition 0.457% VDD, 0.500% VSS at peak (its 0.6% share met); top 5.19% VDD and 5.63% VSS at peak against its 1.8% share; summed at 1.25 x peak 7.06% and 7.67% | sign-off ir of route-part-10 and route-top-15, `make ir_margin` | open at the top |
+| Idle standard-cell power | at most 15% of full load | 4.81% (5.26 mW idle, 109.2 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-10 and route-top-15 | met |
+| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-10 and route-top-15 | met |
+| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-15 | met |
+| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order`, route-part-10 and route-top-15 | met |
+| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run`; whole runs of route-part-10 and route-top-15 | met |
 
 Timing, power and IR figures rest on typical-only views of the SRAM macros,
 and the top's on the partition's timing views, so they are estimates.
-Flat timing (`make flat_timing`, route-top-10 with route-part-10,
-parasitics stitched at the partition pins) reads -69 ps setup at SS on 4
-endpoints (the top's own run: -60.8 ps on 3) and -84 ps hold at FF on 41
-endpoints (the top's own run: -83.3 ps on 38). The worst paths are the
-top's, as in its own run; the other failing endpoints were not read.
+Flat timing (`make flat_timing`, route-top-15 with route-part-10,
+parasitics stitched at the partition pins) reads -38 ps setup at SS on 10
+endpoints (the top's own run: -34.0 ps on 6) and -0.7 ps hold at FF on 3
+endpoints at the store's address pins (the top's own run: +0.8 ps).
 
 ## RTL freeze
 
-The RTL is frozen from commit 009af6d, the last RTL change (the fill data
-and command registers load in every cycle, for the top's fill path after
-its clock tree). The die outline that the partitions' 46% placed
+The RTL is frozen from commit 009af6d, the last RTL change before freeze (the
+fill data and command registers load in every cycle, for the top's fill
+path after its clock tree). The die outline that the partitions' 46% placed
 utilization (45.86%, partitions of 112.32 x 108.00 um) and the 10.8 um
 channels give is 152.928 x 507.060 um, 77,543.7 um2. Later RTL changes need a
-reason from a report, a review or a failing test; the top's timing misses
-(`runs/top_backend.rst`, section 1.3) are expected to give such reasons.
+reason from a report, a review or a failing test.
+
+One change has been made since, in commit 41b01b8: the descriptor store's
+address mux is selected by the registered `cmd_ready` rather than by the
+accept, so that `cmd_valid` reaches no store pin (DR-18 in
+`doc/design_review.rst`). Its reason is the hold report of route-top-10,
+in which that path needed at least 130 ps at FF and at most about 310 ps at
+SS, and no delay met both (`runs/top_backend.rst`, sections 12 and 13).
+Latency, throughput and the benches are unchanged, and an APB store access
+to an idle command port now waits 8 `clk` cycles.
 
 ## Layout of the repository
 
