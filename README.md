@@ -23,7 +23,7 @@ SIGNOFF PASS with 27 checks. The block as a whole is **not signed off**:
 the top's run `route-top-15` is SIGNOFF OPEN, with timing and static IR
 drop open. The figures below come from the runs `route-part-10` and
 `route-top-15` (`runs/`) on the flow and RTL of commit 41b01b8. The
-fresh-clone run of `.ci/run` at commit 72763b4 passed its 14 steps in 12
+fresh-clone run of `.ci/run` at commit 19d7574 passed its 14 steps in 9
 minutes.
 
 The partition (run `route-part-10`) passes every check of the command:
