@@ -58,6 +58,14 @@ PERIOD_lomond_swz := 1000
 ECO_swz_part      := eco
 ECO_lomond_swz    := eco_incremental
 
+# Each level's flow runs at a pinned thread count, whatever THREADS the
+# caller gives, since the results depend on it: at 8 threads the
+# partition's detailed placement mirrored one cell more than at 7, and
+# every later stage came out different. The counts are those of the
+# signed-off runs, route-part-10 (7) and the top's runs (8).
+FLOW_THREADS_swz_part   := 7
+FLOW_THREADS_lomond_swz := 8
+
 .PHONY: $(STAGES) clean
 
 ifeq ($(LEVEL),)
@@ -77,6 +85,7 @@ $(error LEVEL must be one of $(LEVELS))
 endif
 
 export LEVEL
+override THREADS    := $(FLOW_THREADS_$(LEVEL))
 export LEVEL_DIR    := build/$(LEVEL)
 export RTL          := $(RTL_$(LEVEL))
 export MACROS       := $(MACROS_$(LEVEL))

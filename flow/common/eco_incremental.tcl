@@ -249,6 +249,70 @@ proc untrim_late_groups {} {
 }
 
 # -----------------------------------------------------------------------------
+# Port references
+# -----------------------------------------------------------------------------
+# The SDC takes each port's reference register from at_mean_arrival, which
+# with the slow and fast corners loaded names the register nearest the mean
+# at both. Sign-off reads one corner a session and names the register
+# nearest that corner's mean. On route-top-15's final layout the two came
+# 27.5 ps apart at SS: this flow read scan_in[32] at -6.4 ps of setup and
+# sign-off at -34.0 ps, and hold at FF 14 ps worse than sign-off. With the
+# port delays set again on the register nearest the slow corner's mean, the
+# same layout read sign-off's setup slack on that path to 0.1 ps and hold at
+# FF 2.6 ps short of sign-off's, on the safe side. The delays are read back
+# from the constraints as loaded and set again without -add_delay, which
+# replaces each port's delay for its clock.
+proc slow_corner_reference {clock} {
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    utl::error FLW 108 "The sign-off SDC helper has no ::clock_arrival::measure."
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means ss]} {
+    utl::error FLW 109 "No mean clock arrival of $clock at ss."
+  }
+  set mean [dict get $means ss]
+  set best ""
+  set best_off 1e9
+  dict for {pin corners} $pins {
+    set off [expr {abs([dict get $corners ss] - $mean)}]
+    if {$off < $best_off} {
+      set best [get_full_name $pin]
+      set best_off $off
+    }
+  }
+  return $best
+}
+
+proc align_port_references {} {
+  set file $::level_dir/reports/port_delays.sdc
+  write_sdc -no_timestamp $file
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set references [dict create]
+  set count 0
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay .* -clock \[get_clocks \{(\w+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> kind clock old]} {
+      continue
+    }
+    if {![dict exists $references $clock]} {
+      dict set references $clock [slow_corner_reference $clock]
+    }
+    set new [dict get $references $clock]
+    set line [string map [list " -add_delay" "" "\{$old\}" "\{$new\}"] $line]
+    eval $line
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 110 "No port delay with a reference register in $file."
+  }
+  dict for {clock pin} $references {
+    utl::info FLW 111 "Port delays of $clock set again on $pin, the register nearest the mean at ss."
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Port paths
 # -----------------------------------------------------------------------------
 # An input port's budget runs from the registers' mean clock arrival, so a
@@ -258,18 +322,34 @@ proc untrim_late_groups {} {
 # 17.0 ps at SS with 64.0 ps of hold slack at FF, and fill_valid missed the
 # fill buffer's level registers by 23.1 ps with 26.7 ps of hold slack.
 # On each path from an input port with less than port_setup_margin ps of
-# setup slack at SS, every hold cell becomes a buffer of the same threshold
-# (about half its delay) where the hold slack through it stays above the
-# hold margin at SS and FF. A register still short of setup then gets one
-# trim buffer in front of its clock pin where its hold slack and the setup
-# slack of the paths that it launches stay above the hold margin after the
-# buffer's delay (24 ps at SS and 15 ps at FF, read from the tree's trim
-# buffers of route-top-7). The setup margin covers the routes of the nets
-# that change: in a trial on route-top-7's routed database every fill_data
-# path met setup before the ECO route and missed by up to 10.8 ps after it.
+# setup slack at SS, each hold cell steps one rung down hold_cell_ladder
+# where the hold slack through it stays above the hold margin at SS and FF,
+# for up to hold_cell_rounds rounds. On route-top-15's final layout one rung
+# took about 22 ps off scan_in[32]'s path at SS and 8 ps off its hold at FF
+# (HB4 to HB1 on its last hold cell: setup -34.0 to +34.2 ps, hold +48.3 to
+# +23.8 ps), where a whole step from HB4 to a buffer had broken the hold
+# margin.
+#
+# A register still short of setup then gets trim buffers in front of its
+# clock pin, as many as its miss needs at port_trim_delay(ss) ps each, up to
+# port_trim_most, where the setup slack of the paths that it launches and
+# the hold slack at its data pins stay above the hold margin after the
+# buffers' delay (24 ps at SS and 15 ps at FF a buffer, read from the
+# tree's trim buffers of route-top-7). Its scan input's hold is left to the
+# hold repair that follows where that input has scan_setup_spare ps of
+# setup slack. On route-top-15's final layout fill_valid missed level[5] of
+# the fill buffer by 29.9 ps at SS with 601.9 ps of setup slack on the paths
+# it launches, 56.0 ps of hold slack at its data pin and 29.0 ps at its
+# scan input at FF. The setup margin covers the routes of the nets that
+# change: in a trial on route-top-7's routed database every fill_data path
+# met setup before the ECO route and missed by up to 10.8 ps after it.
 set port_setup_margin 15
 set port_trim_buffer  BUFx4_ASAP7_75t_L
 array set port_trim_delay {ss 24 ff 15}
+set port_trim_most    3
+set scan_setup_spare  100
+set hold_cell_ladder  {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+set hold_cell_rounds  4
 
 proc port_setup_misses {} {
   set ends {}
@@ -280,82 +360,140 @@ proc port_setup_misses {} {
   return $ends
 }
 
-proc speed_up_hold_cells {} {
-  set candidates {}
-  foreach path [port_setup_misses] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
+# The next rung down the ladder, of the same threshold, or ""
+proc faster_hold_cell {master} {
+  if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} $master -> base suffix]} {
+    return ""
+  }
+  set at [lsearch -exact $::hold_cell_ladder $base]
+  if {$at < 0 || $at == [llength $::hold_cell_ladder] - 1} {
+    return ""
+  }
+  return [lindex $::hold_cell_ladder [expr {$at + 1}]]_$suffix
+}
+
+proc worst_hold_through {name} {
+  set worst 1e9
+  foreach corner {ss ff} {
+    set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# spef: the parasitics to set up again after the swaps; narrower: only
+# swaps to a cell no wider, so that no cell needs a new place
+proc speed_up_hold_cells {spef {narrower 0}} {
+  set total 0
+  for {set round 0} {$round < $::hold_cell_rounds} {incr round} {
+    set candidates {}
+    foreach path [port_setup_misses] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[string match HB* [get_property [get_property $cell liberty_cell] name]]} {
+          lappend candidates [get_full_name $cell]
+        }
+      }
+    }
+    set swapped 0
+    foreach name [lsort -unique $candidates] {
+      set inst   [sta::sta_to_db_inst [get_cells $name]]
+      set master [[$inst getMaster] getName]
+      set faster [faster_hold_cell $master]
+      if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
         continue
       }
-      set cell [get_cells -of_objects $pin]
-      if {[string match HB* [get_property [get_property $cell liberty_cell] name]]} {
-        lappend candidates [get_full_name $cell]
+      if {$narrower && [[[ord::get_db] findMaster $faster] getWidth] > [[$inst getMaster] getWidth]} {
+        continue
       }
-    }
-  }
-  set swapped 0
-  foreach name [lsort -unique $candidates] {
-    set inst   [sta::sta_to_db_inst [get_cells $name]]
-    set master [[$inst getMaster] getName]
-    set faster [stronger_master $master]
-    if {$faster eq ""} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $faster]
-    foreach corner {ss ff} {
-      set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner]
-      if {[llength $paths] && [get_property [lindex $paths 0] slack] < $::hold_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      if {[worst_hold_through $name] < $::hold_margin} {
         $inst swapMaster [[ord::get_db] findMaster $master]
-        break
+      } else {
+        incr swapped
       }
     }
-    if {[[$inst getMaster] getName] eq $faster} {
-      incr swapped
+    utl::info FLW 88 "Port paths, round $round: $swapped of [llength [lsort -unique $candidates]] hold cells a rung faster."
+    incr total $swapped
+    if {!$swapped} {
+      break
     }
   }
-  utl::info FLW 88 "Port paths: $swapped of [llength [lsort -unique $candidates]] hold cells made buffers."
 
   # The resizer stops on masters swapped behind its back (EST-0104), so the
   # parasitics are set up again as at the start of the stage.
   estimate_parasitics -placement
-  read_parasitics $::level_dir/8_route.spef
+  read_parasitics $spef
+  return $total
+}
+
+proc worst_slack {paths} {
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
 }
 
 proc delay_port_captures {} {
-  set registers {}
+  set misses [dict create]
   foreach path [port_setup_misses] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
     if {[regexp {^(SDF|DFF)} [get_property [get_property $cell liberty_cell] name]]} {
-      lappend registers [get_full_name $cell]
-    }
-  }
-  set registers [lsort -unique $registers]
-  set kept 0
-  foreach name $registers {
-    set keep 1
-    foreach {kind corner delay} [list min ss $::port_trim_delay(ss) min ff $::port_trim_delay(ff) max ss $::port_trim_delay(ss)] {
-      set paths [expr {$kind eq "min" \
-        ? [find_timing_paths -to [get_cells $name] -path_delay min -corner $corner] \
-        : [find_timing_paths -from [get_cells $name] -path_delay max -corner $corner]}]
-      if {[llength $paths] && [get_property [lindex $paths 0] slack] - 1.05 * $delay < $::hold_margin} {
-        set keep 0
+      set name [get_full_name $cell]
+      set slack [get_property $path slack]
+      if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+        dict set misses $name $slack
       }
     }
-    if {!$keep} {
+  }
+  set kept 0
+  set buffers 0
+  dict for {name slack} $misses {
+    set need [expr {int(ceil(($::port_setup_margin - $slack) / (0.95 * $::port_trim_delay(ss))))}]
+    set count [expr {min($need, $::port_trim_most)}]
+    # Room for count buffers: launched setup at SS, hold at the data pins
+    # at SS and FF, and the scan input's setup where its hold is left to
+    # the repair
+    set launch [worst_slack [find_timing_paths -from [get_pins $name/CLK] -path_delay max -corner ss]]
+    set room $count
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      set port [get_property $pin lib_pin_name]
+      if {$port eq "CLK"} {
+        continue
+      }
+      foreach corner {ss ff} {
+        set hold [worst_slack [find_timing_paths -to $pin -path_delay min -corner $corner]]
+        set fits [expr {int(floor(($hold - $::hold_margin) / (1.05 * $::port_trim_delay($corner))))}]
+        if {$port eq "SI" && [worst_slack [find_timing_paths -to $pin -path_delay max -corner ss]] >= $::scan_setup_spare} {
+          continue
+        }
+        set room [expr {min($room, $fits)}]
+      }
+    }
+    set room [expr {min($room, int(floor(($launch - $::hold_margin) / (1.05 * $::port_trim_delay(ss)))))}]
+    if {$room < 1} {
       continue
     }
     set clock [get_pins $name/CLK]
     set inst  [sta::sta_to_db_inst [get_cells $name]]
     lassign [$inst getLocation] x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $::port_trim_buffer -net [get_nets -of_objects $clock] \
-      -load_pins $clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name port_trim_$kept -net_name port_trim_${kept}_net
-    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    for {set step 0} {$step < $room} {incr step} {
+      insert_buffer -buffer_cell $::port_trim_buffer -net [get_nets -of_objects $clock] \
+        -load_pins $clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_trim_${kept}_$step -net_name port_trim_${kept}_${step}_net
+      [[$inst findITerm CLK] getNet] setSigType CLOCK
+      incr buffers
+    }
     incr kept
   }
-  utl::info FLW 89 "Port paths: $kept of [llength $registers] registers that miss setup from a port get a trim buffer on their clock."
+  utl::info FLW 89 "Port paths: $kept of [dict size $misses] registers that miss setup from a port get $buffers trim buffers on their clocks."
 }
 
 # -----------------------------------------------------------------------------
@@ -464,10 +602,12 @@ read_parasitics $level_dir/8_route.spef
 # The port budgets run from the registers' mean clock arrival, which
 # open_stage took before the routed parasitics and the clock changes were
 # in. In route-top-10 that put the reference 35 to 50 ps later than
-# sign-off's, so the constraints are read again.
+# sign-off's, so the constraints are read again, and the port delays then
+# set on the register nearest the slow corner's mean.
 read_flow_constraints
+align_port_references
 
-speed_up_hold_cells
+speed_up_hold_cells $level_dir/8_route.spef
 delay_port_captures
 repair_timing -setup -repair_tns 100 -setup_margin 0 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
@@ -605,7 +745,53 @@ extract_to $level_dir/8_eco.spef
 read_parasitics $level_dir/8_eco.spef
 record_slack 8_eco "repaired, extracted"
 
+# -----------------------------------------------------------------------------
+# Port paths once more, on extracted parasitics
+# -----------------------------------------------------------------------------
+# The repair above reads the nets that it makes or changes on placement
+# estimates, and a routed net whose pins change keeps only part of its
+# extracted parasitics. In route-top-16 the hold legs put two HB4 cells on
+# scan_in[32]'s path to u_dispatch_3.desc_valid, where this stage had read a
+# hold miss of 59.6 ps with setup to spare, and once extracted the path
+# read -34.8 ps of setup at SS and +46.7 ps of hold at FF. So the hold cells
+# on port paths still short of setup step down the ladder once more, judged
+# on the extracted parasitics, each to a cell no wider so that no cell
+# moves, and the nets at their pins are routed again.
+read_flow_constraints
+align_port_references
+read_parasitics $level_dir/8_eco.spef
+set before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
+set swapped [speed_up_hold_cells $level_dir/8_eco.spef 1]
+set changed {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [dict get $before [$net getName]] ne [net_pins $net]} {
+    lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+utl::info FLW 112 "Port paths on extracted parasitics: $swapped hold cells a rung faster, [llength $changed] nets routed again."
+if {[llength $changed]} {
+  set edge_blockages [block_macro_edges $macro_names]
+  route_details $drc_report
+  remove_blockages $edge_blockages
+  set antennas [check_antennas -report_file $level_dir/reports/antenna_eco.rpt]
+  save_stage 8_eco
+  extract_to $level_dir/8_eco.spef
+  read_parasitics $level_dir/8_eco.spef
+  record_slack 8_eco "port paths, extracted"
+}
+
 read_mode_constraints
+align_port_references
 read_parasitics $level_dir/8_eco.spef
 report_stage 8_eco
 
