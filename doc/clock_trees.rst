@@ -179,3 +179,32 @@ other group. In the tree stage of route-top-13 this took setup after the
 repair from -16.7 to -1.5 ps at SS, and hold from -56.1 to -24.4 ps at SS
 and from -41.2 to -39.0 ps at FF, against the same netlist with the buffers
 left to the builder (route-top-12, stopped after its tree).
+3.5 Port registers after routing
+--------------------------------
+
+Sign-off times each port against the register nearest the mean clock
+arrival of the one corner that it loads, with no common clock path credited,
+so a port register whose clock comes early at SS loses setup and the hold
+cells that the tree stage put on a port path on placement estimates stay
+in. The ECO of the routed top (``flow/common/eco_incremental.tcl``) works
+on these paths in four steps:
+
+- the port delays are set again on the register nearest the slow
+  corner's mean, since ``at_mean_arrival`` names one register for both
+  loaded corners and that one came 27.5 ps early at SS on route-top-15
+  (``runs/top_backend.rst``, section 16);
+- hold cells on port paths short of setup step one rung at a time down
+  HB4, HB3, HB2, HB1 and BUFx2 while the hold slack through them stays
+  above the margin: one rung takes about 22 ps off a path at SS and 8 ps
+  off its hold at FF;
+- a port register still short of setup takes up to three BUFx4 trim
+  buffers in front of its clock pin, as many as its miss needs, where the
+  paths that it launches and the hold at its data pins have room (the fill
+  level registers and ``fill_ready`` in route-top-17, 15 buffers);
+- after the repair has been routed and extracted, the hold cells on port
+  paths still short of setup step down the ladder once more on the
+  extracted parasitics, to cells no wider, and their nets are routed
+  again; in route-top-17 this took ``scan_in[32]``'s path from -34.8 ps
+  to +33.3 ps of setup at SS, with +26.1 ps of hold at FF (one-corner
+  sessions on sign-off's layout and parasitics).
+

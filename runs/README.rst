@@ -368,3 +368,36 @@ The whole sign-off runs that were recorded by the command are in
      - 19,306
      - 152.928 x 507.060 die
      - top_backend.rst, section 15
+   * - route-top-16
+     - lomond_swz
+     - GDS, views (trial, not signed off)
+     - -34.8 (one-corner session)
+     - -34.8
+     - +1.3 (one-corner session, FF)
+     - 0
+     - 0
+     - 19,334
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 16
+   * - route-top-17
+     - lomond_swz
+     - GDS, views, sign-off
+     - +0.1 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 0
+     - 0
+     - 19,334
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 17
+   * - route-top-18
+     - lomond_swz
+     - GDS (trial, not kept)
+     - +2.4 (sign-off slack only)
+     - 0
+     - +1.3 (sign-off slack only)
+     - 0
+     - 2 (M2 spacing at the store's pins)
+     - 19,334
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 18
