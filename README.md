@@ -23,8 +23,8 @@ SIGNOFF PASS with 27 checks. The block as a whole is **not signed off**:
 the top's run `route-top-17` is SIGNOFF OPEN with 28 checks passed and
 static IR drop the one open check. The figures below come from the runs
 `route-part-10` and `route-top-17` (`runs/`) on the flow of commit 7d7ac72
-and the RTL of commit 41b01b8. The last fresh-clone run of `.ci/run` on
-record, at commit 19d7574, passed its 14 steps in 9 minutes.
+and the RTL of commit 41b01b8. The fresh-clone run of `.ci/run` at
+commit 5d82a4c passed its 14 steps in 9 minutes.
 
 The partition (run `route-part-10`) passes every check of the command:
 worst setup +67.3 ps and hold +9.6 ps over every corner and mode, static IR drop
