@@ -401,3 +401,14 @@ The whole sign-off runs that were recorded by the command are in
      - 19,334
      - 152.928 x 507.060 die
      - top_backend.rst, section 18
+   * - clean-1
+     - both
+     - GDS, views, sign-off (make signoff, fresh clone of 7d7ac72)
+     - partition +68.8, top -72.1 (sign-off)
+     - top -127.1
+     - partition +9.3, top -27.3 (sign-off)
+     - 0
+     - 0
+     - 25,015 a partition, 20,157 at the top
+     - 152.928 x 507.060 die
+     - clean_rebuild.rst

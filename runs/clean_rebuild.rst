@@ -1,0 +1,69 @@
+==================================================
+Rebuild from a fresh clone with ``make signoff``
+==================================================
+
+1 Run clean-1
+=============
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 7d7ac72 with an
+empty ``build/`` folder: every stage of both levels from synthesis, then
+``signoff run`` of the partition and of the top, then the project's own
+checks (``scripts/signoff/signoff.sh``). The flow ran at its pinned thread
+counts (7 for the partition, 8 for the top). It took 3 hours 13 minutes.
+Its summary:
+
+.. code-block:: text
+
+   build                PASS   make final
+   signoff swz_part     PASS   SIGNOFF PASS
+   signoff lomond_swz   FAIL   SIGNOFF FAIL, see build/checks/logs/signoff_lomond_swz.log
+   flat_timing          FAIL   flat_hold_slack_ns -0.0229
+   slvt_share           PASS   slvt_overall_pct 0.35
+   utilization          PASS   channel_um 10.80
+   pins_order           PASS   pins_misplaced 0
+   idle_power           PASS   idle_pct 5.17
+   ir_margin            FAIL   ir_drop_125_pct 7.666
+   bumps                PASS   bumps_unfed 0
+   fourstate            PASS   unknown_after_reset 0 control outputs
+   scanshift            PASS   scan_chains swz_part 8 chains of 552 to 553 flops, 4420 flops, lomond_swz 37 chains of 86 to 891 flops, 21328 flops
+   clockslew            PASS   clock_slew_ps 51.0
+
+The partition's stages up to placement gave the same databases as
+route-part-10, byte for byte. Its clock tree stage did not: detailed
+placement's mirroring after the tree mirrored 4,452 cells against 4,451
+in route-part-10, on the same inputs at the same thread count, and every
+later database differed. The rebuilt partition still gave SIGNOFF PASS
+with 27 checks: setup +68.8 ps and hold +9.3 ps, port skew 19.9 ps,
+90.0 mW, 25,015 cells (route-part-10: +67.3 ps, +9.6 ps, 25,026 cells).
+
+The top, placed on the rebuilt partition's views, came out with 20,157
+cells (route-top-17: 19,334) and SIGNOFF FAIL:
+
+.. code-block:: text
+
+   OPEN  slack        31 of 36 items passed
+         fail setup/func/SS: -0.072146 ns (at least 0), u_part_3/busy to u_dispatch_3.gate_enable$_SDFF_PN1_/D; 4 of 10381 endpoints miss, by 0.1271 ns in all
+         fail hold/func/FF: -0.027337 ns (at least 0), cmd_data[0] to u_store.u_ram_1.u_macro/addr_in[0]; 15 of 10333 endpoints miss, by 0.1994 ns in all
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 5.2027 % (at most 1.8)
+         fail drop/VSS: 5.6354 % (at most 1.8)
+   FAIL  record       20 of 23 items passed
+         fail hold_slack_ns: -0.027337, recorded as 0.000836 (within 0.02)
+         fail setup_slack_ns: -0.072146, recorded as -0.033955 (within 0.02)
+
+The record check compares with ``runs/signoff.csv`` as committed at
+7d7ac72 (route-top-15's figures), and the slack misses stood against the
+pending row of that commit. The two misses are those that the top's runs
+have met only narrowly: partition 3's gate enable, whose ``busy`` crosses
+from the partition to gate logic that the placer puts away from the
+enable register (route-top-14, section 14 of ``top_backend.rst``), and the
+store's address and enable pins from the command port, whose window
+route-top-17 met by +0.1 and +1.2 ps. Flat timing read -75.8 ps of setup
+and -22.9 ps of hold.
+
+So the committed flow rebuilds both levels and runs every check from a
+clean checkout, and the partition closes again, but the top's closure of
+route-top-17 rests on its own placement: a rebuild that places it afresh
+is not signed off. Holding partition 3's gate logic beside its enable
+register and widening the store paths' window are the changes that would
+make the top's closure repeat.

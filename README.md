@@ -57,7 +57,13 @@ that count the stages up to placement repeat byte for byte from a fresh
 clone, but detailed placement's mirroring after the clock tree does not
 (4,452 against 4,451 cells mirrored in two runs of the same inputs), so a
 rebuild from a clean checkout gives a database of its own, not
-route-part-10's.
+route-part-10's. `make signoff` in a fresh clone of 7d7ac72 (run clean-1,
+3 hours 13 minutes, `runs/clean_rebuild.rst`) rebuilt both levels and ran
+every check: the rebuilt partition gave SIGNOFF PASS again (+68.8 ps setup,
++9.3 ps hold), but the top, placed afresh on its views, missed setup by
+72.1 ps (partition 3's gate enable) and hold by 27.3 ps (the store's
+address), so the top's closure of route-top-17 does not yet repeat from a
+clean checkout.
 
 The targets of the requirements are compared with the measured results in the
 following table.
