@@ -350,6 +350,8 @@ set port_trim_most    3
 set scan_setup_spare  100
 set hold_cell_ladder  {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
 set hold_cell_rounds  4
+set port_pass_margin  5
+set port_pass_hold_floor 3
 
 proc port_setup_misses {} {
   set ends {}
@@ -428,6 +430,101 @@ proc speed_up_hold_cells {spef {narrower 0}} {
 
   # The resizer stops on masters swapped behind its back (EST-0104), so the
   # parasitics are set up again as at the start of the stage.
+  estimate_parasitics -placement
+  read_parasitics $spef
+  return $total
+}
+
+# The next weaker buffer of the same threshold and no wider, or ""
+proc weaker_buffer {master} {
+  if {![regexp {^BUFx(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> drive flavor suffix]} {
+    return ""
+  }
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  for {set step [expr {$drive - 1}]} {$step >= 2} {incr step -1} {
+    foreach candidate [list BUFx${step}_$suffix BUFx${step}f_$suffix] {
+      set found [[ord::get_db] findMaster $candidate]
+      if {$found ne "NULL" && ![dont_use_master $candidate] && [$found getWidth] <= $width} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+proc worst_setup_through {name} {
+  set paths [find_timing_paths -through [get_pins $name/Y] -path_delay max -corner ss]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Buffers on port paths short of port_pass_margin ps of hold at SS or FF
+# step one drive weaker at a time, where the setup slack through them stays
+# above port_pass_margin and their output slew within the ECO's slew limit,
+# for up to hold_cell_rounds rounds. A buffer that drives a macro pin keeps
+# its cell: in route-top-18 the net of place4722, made weaker, came out of
+# its second route with an M2 spacing marker at the address pin of each
+# store macro, and the patch stage's reroute left both.
+# Whether a cell drives a pin of a macro
+proc drives_macro {name} {
+  foreach iterm [[sta::sta_to_db_inst [get_cells $name]] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc slow_down_port_buffers {spef} {
+  set total 0
+  for {set round 0} {$round < $::hold_cell_rounds} {incr round} {
+    set candidates {}
+    foreach corner {ss ff} {
+      foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner $corner \
+          -slack_max $::port_pass_margin -group_path_count 10000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+            continue
+          }
+          set cell [get_cells -of_objects $pin]
+          if {[string match BUF* [get_property [get_property $cell liberty_cell] name]]} {
+            lappend candidates [get_full_name $cell]
+          }
+        }
+      }
+    }
+    set swapped 0
+    foreach name [lsort -unique $candidates] {
+      set inst   [sta::sta_to_db_inst [get_cells $name]]
+      set master [[$inst getMaster] getName]
+      set weaker [weaker_buffer $master]
+      if {$weaker eq "" || [drives_macro $name]} {
+        continue
+      }
+      set hold [worst_hold_through $name]
+      $inst swapMaster [[ord::get_db] findMaster $weaker]
+      if {[worst_setup_through $name] < $::port_pass_margin
+          || [get_property [get_pins $name/Y] slew_max] > $::eco_slew_limit
+          || [worst_hold_through $name] <= $hold} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      } else {
+        incr swapped
+      }
+    }
+    utl::info FLW 113 "Port hold, round $round: $swapped of [llength [lsort -unique $candidates]] buffers a drive weaker."
+    incr total $swapped
+    if {!$swapped} {
+      break
+    }
+  }
   estimate_parasitics -placement
   read_parasitics $spef
   return $total
@@ -768,6 +865,28 @@ foreach net [[ord::get_db_block] getNets] {
 }
 global_route -start_incremental
 set swapped [speed_up_hold_cells $level_dir/8_eco.spef 1]
+
+# On the extracted parasitics the view is sign-off's, so the store's address
+# and enable paths from the command port, whose windows of setup and hold
+# are 14 to 52 ps wide, are centred within them. In route-top-17 these paths
+# met sign-off by +0.1 ps of setup (cmd_data[3] to u_store.u_ram_1's
+# address) and +1.2 ps of hold (cmd_data[8] to u_store.u_ram_0's chip
+# enable), and the flat timing of the block, whose mean clock arrival takes
+# in the partitions' registers, read them 1.6 ps worse in setup and 2.3 ps
+# worse in hold. Paths with less than port_pass_margin ps of setup take a
+# further rung where their hold keeps port_pass_hold_floor ps, and paths
+# with less than port_pass_margin ps of hold have their buffers made weaker.
+# The floor is lower than the margin since this session, with both corners
+# loaded, reads hold at FF about 2.6 ps below sign-off (section 16 of
+# runs/top_backend.rst): on route-top-17, HB3 in place of the HB4 at
+# cmd_data[3] read +21.3 ps of setup and +6.1 ps of hold at the store's
+# address in one-corner sessions.
+set margins [list $port_setup_margin $hold_margin]
+set port_setup_margin $port_pass_margin
+set hold_margin $port_pass_hold_floor
+incr swapped [speed_up_hold_cells $level_dir/8_eco.spef 1]
+incr swapped [slow_down_port_buffers $level_dir/8_eco.spef]
+lassign $margins port_setup_margin hold_margin
 set changed {}
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [dict get $before [$net getName]] ne [net_pins $net]} {
@@ -778,7 +897,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 global_route -end_incremental -allow_congestion
-utl::info FLW 112 "Port paths on extracted parasitics: $swapped hold cells a rung faster, [llength $changed] nets routed again."
+utl::info FLW 112 "Port paths on extracted parasitics: $swapped cells swapped, [llength $changed] nets routed again."
 if {[llength $changed]} {
   set edge_blockages [block_macro_edges $macro_names]
   route_details $drc_report
