@@ -401,6 +401,17 @@ The whole sign-off runs that were recorded by the command are in
      - 19,334
      - 152.928 x 507.060 die
      - top_backend.rst, section 18
+   * - route-top-19
+     - lomond_swz
+     - GDS, views, sign-off
+     - +3.0 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0
+     - 19,334
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 19
    * - clean-1
      - both
      - GDS, views, sign-off (make signoff, fresh clone of 7d7ac72)
