@@ -206,5 +206,9 @@ on these paths in four steps:
   extracted parasitics, to cells no wider, and their nets are routed
   again; in route-top-17 this took ``scan_in[32]``'s path from -34.8 ps
   to +33.3 ps of setup at SS, with +26.1 ps of hold at FF (one-corner
-  sessions on sign-off's layout and parasitics).
+  sessions on sign-off's layout and parasitics); in the same pass, the
+  store's address and enable paths from the command port are centred in
+  their windows of setup and hold, which took the top's worst setup from
+  +0.1 to +3.0 ps in route-top-19, with buffers that drive a macro pin left
+  alone so that no net ending on a macro pin is routed again.
 
