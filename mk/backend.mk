@@ -7,13 +7,13 @@
 #                             level above reads them
 # make clockslew              clock pin slew on every final layout
 
-BACKEND_STAGES := cts route eco patch final views
+BACKEND_STAGES := cts route eco window patch final views
 
 .PHONY: $(BACKEND_STAGES) clockslew
 
 ifeq ($(LEVEL),)
 
-cts route eco patch clockslew:
+cts route eco window patch clockslew:
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory $@ LEVEL=$$level || exit 1; \
 	done
@@ -63,14 +63,34 @@ eco: route
 	   $(OUT)/8_route.spef $(BLOCK_VIEWS)" \
 	  $(OPENROAD) $(ECO_SCRIPT)
 
-# The nets at the ECO route's last markers are routed again; with none, the
+# Macro pins fed from input ports, centred in their setup and hold windows
+# (flow/common/window.tcl). The partition's macros are fed from its own
+# registers, so only the top runs this stage; at the partition the patch
+# stage reads the ECO's database.
+WINDOW_lomond_swz := 1
+
+ifeq ($(WINDOW_$(LEVEL)),1)
+PATCH_FROM := 8_window
+window: eco
+	@$(STAGE) window $(OUT)/8_window.odb \
+	  "flow/common/window.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
+	   flow/common/backend_route.tcl flow/common/backend_eco.tcl \
+	   $(SDC_FILES) $(OUT)/8_eco.odb $(OUT)/8_eco.spef \
+	   $(OUT)/reports/eco_drc.rpt $(BLOCK_VIEWS)" \
+	  $(OPENROAD) flow/common/window.tcl
+else
+PATCH_FROM := 8_eco
+window: eco
+endif
+
+# The nets at the last route's markers are routed again; with none, the
 # database passes through.
-patch: eco
+patch: window
 	@$(STAGE) patch $(OUT)/8_patch.odb \
 	  "flow/common/patch.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
-	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/8_eco.odb \
-	   $(OUT)/reports/eco_drc.rpt $(BLOCK_VIEWS)" \
-	  $(OPENROAD) flow/common/patch.tcl
+	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/$(PATCH_FROM).odb \
+	   $(OUT)/reports/$(patsubst 8_%,%,$(PATCH_FROM))_drc.rpt $(BLOCK_VIEWS)" \
+	  env PATCH_FROM=$(PATCH_FROM) $(OPENROAD) flow/common/patch.tcl
 
 # The kit's SRAM models have no layout, so their cells stay empty.
 final: patch

@@ -15,7 +15,9 @@ source $::env(FLOW_DIR)/common/backend_checks.tcl
 source $::env(FLOW_DIR)/common/backend_route.tcl
 
 set ::clock_tree_built 1
-open_stage 8_eco
+# The stage before: 8_eco, or 8_window where the level runs that stage
+set from $::env(PATCH_FROM)
+open_stage $from
 
 # The level sets top_signal_layer, layer_adjustments and route_iterations,
 # as for the route stage.
@@ -98,9 +100,9 @@ proc patch_nets {markers} {
   return [dict values $chosen]
 }
 
-set report  $level_dir/reports/eco_drc.rpt
+set report  $level_dir/reports/[string range $from 2 end]_drc.rpt
 set markers [report_markers $report]
-utl::info FLW 142 "The ECO route left [llength $markers] markers."
+utl::info FLW 142 "The route of $from left [llength $markers] markers."
 
 save_stage 8_patch
 set best    [llength $markers]
@@ -156,5 +158,5 @@ if {$current} {
     [illegal_placement] \
     [unconnected_supplies]]
 } else {
-  utl::info FLW 146 "The last round was not kept; 8_patch is the ECO's database."
+  utl::info FLW 146 "The last round was not kept; 8_patch is the database of $from."
 }

@@ -11,8 +11,8 @@ set core_y [um [$core yMin]]
 # Standard cell grid
 # -----------------------------------------------------------------------------
 # Rails and M5 and M6 straps serve the top's own rows in the spine, the cap,
-# the channels and the strip, at the partitions' M5 pitch. The partitions
-# block M1 to M6, so these layers stop at their edges.
+# the channels and the strip. The partitions block M1 to M6, so these
+# layers stop at their edges.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,20 +20,23 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # The rows of the spine end at the partitions' halo, where the interface
 # groups and the root clock gates are packed. One M5 pair stands a further
 # halo inside that end, since the gates drive the partitions' clock pins and
-# would otherwise hang on 10 um of rail. M6 takes the partitions' own strap
-# size and pitch.
-set m5_pitch 10.8
+# would otherwise hang on 10 um of rail. M5 stands at half the partitions'
+# pitch, since at 10.8 um the cap, which draws about the partitions' power
+# density, dropped 15 mV (run route-top-19, own IR check). M6 takes the
+# partitions' own strap size and pitch.
+set m5_pitch 5.4
 set m5_first [expr {$spine_width - 2 * $halo - $core_x}]
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch \
   -offset [expr {fmod($m5_first, $m5_pitch)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 
-# M7 joins the partitions' M6 pins and the top's M6 to M8. It carries the
-# fill bus down the spine as well, so it keeps a tenth of its tracks for
-# straps, a pair every 10.8 um, which still crosses every partition's M6
-# pins ten times for each rail.
+# M7 joins the partitions' M6 pins and the top's M6 to M8. A partition's
+# current runs along its 0.288 um M6 pins to the nearest M7 strap, so M7
+# takes a pair every 3.6 um, 30% of its tracks. At a pair every 10.8 um the
+# partitions' pins dropped 17 to 18 mV of the 12.6 mV share (run
+# route-top-19, own IR check); the global route used 12.7% of M7.
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 3.6
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset 2.16
 

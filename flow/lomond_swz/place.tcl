@@ -63,6 +63,99 @@ proc drivers {net} {
   return $cells
 }
 
+# The combinational cells behind a register's D input, back to registers,
+# macros, partitions and ports, that drive nothing else or that a
+# partition's output feeds
+proc logic_cone {register} {
+  set cone {}
+  set nets [list [[$register findITerm D] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} [$master getName]] ||
+          [lsearch -exact $cone $cell] >= 0} {
+        continue
+      }
+      lappend cone $cell
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+
+  # A cell that also feeds logic outside the cone stays with that logic,
+  # and so then do the cells behind it.
+  set kept [concat [list $register] $cone]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach cell $cone {
+      if {[lsearch -exact $kept $cell] < 0} {
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [lsearch -exact $kept [$load getInst]] < 0} {
+            set kept [lsearch -all -inline -not -exact $kept $cell]
+            set changed 1
+            break
+          }
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          set kept [lsearch -all -inline -not -exact $kept $cell]
+          set changed 1
+        }
+      }
+    }
+  }
+
+  # Cells that a partition's output feeds stay in, since that output (busy)
+  # comes late and would otherwise cross to the sequencer and back.
+  set fed {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach cell $cone {
+      if {[lsearch -exact $fed $cell] >= 0} {
+        continue
+      }
+      foreach input [$cell getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$input getNet] getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          if {[[$source getMaster] getName] eq $::part_master || [lsearch -exact $fed $source] >= 0} {
+            lappend fed $cell
+            set changed 1
+          }
+        }
+        if {$changed && [lindex $fed end] eq $cell} {
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique [concat [lrange $kept 1 end] $fed]]
+}
+
 # -----------------------------------------------------------------------------
 # Root clock gates
 # -----------------------------------------------------------------------------
@@ -146,6 +239,16 @@ dict for {index part} [instances_of $part_master] {
   foreach inst $members {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend members {*}[drivers [[$inst findITerm ENA] getNet]]
+    }
+  }
+
+  # The enable register's logic joins the partition's busy to the
+  # sequencer's state. Left free it stood beside the sequencer, so busy
+  # crossed the die and came back (run clean-1: -72.1 ps at partition 3).
+  # Its cells that serve this partition alone join the group.
+  foreach inst $members {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend members {*}[logic_cone [lindex [drivers [[$inst findITerm ENA] getNet]] end]]
     }
   }
   dict set groups $index [lsort -unique $members]

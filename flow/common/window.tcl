@@ -1,0 +1,712 @@
+# -----------------------------------------------------------------------------
+# window.tcl : macro pins fed from input ports, centred in their windows
+# -----------------------------------------------------------------------------
+# A macro input that an input port feeds has a window: its setup at the slow
+# corner and its hold at the fast one, each against the registers' mean clock
+# arrival, which the port budgets follow. The kit's SRAM models ask 50 ps of
+# setup and 50 ps of hold at every corner, so the store's address pins, fed
+# from the command port, have windows only 14 to 52 ps wide (route-top-17).
+# The ECO's passes judge each cell alone and keep a hold cell that serves
+# two macro pins where one of them lacks setup. In route-top-22 sign-off read
+# -62.3 ps of setup at cmd_data[0] to u_store.u_ram_0's address, behind an
+# HB4 hold cell that also served u_store.u_ram_1, where hold missed by 0.3
+# ps, and u_store.u_ram_1's address pins missed hold at FF by up to 6.9 ps
+# with 31 to 39 ps of setup to spare (runs/top_backend.rst, section 22).
+#
+# This stage takes the routed and extracted ECO database and moves, one at
+# a time, whatever most improves the worst window of those pins:
+#   - a macro whose worst pin lacks hold loses one trim buffer on its clock,
+#     which moves the clock about 24 ps at SS and 15 ps at FF, a lower ratio
+#     than a hold cell's (about 2.5), so the hold gained costs little setup;
+#   - on the worst setup path of a pin that lacks setup: a hold cell that
+#     drives only that path steps a rung down the ladder; a hold cell that
+#     also drives other loads gives the path's load its own leg from the
+#     hold cell's input, through a cell of the ladder; any other cell on the
+#     path takes the next drive strength.
+# A move is judged by the worst window over all these pins, each as
+# min(setup - window_setup_goal, window_hold_weight * (hold -
+# window_hold_goal)), and by the setup and hold of every other path through
+# the cells that it touches, which may not fall below their goal or their
+# slack before the move. The stage stops when no move improves the worst
+# window. The new and resized cells are legalized with all others locked,
+# and only the nets whose pins changed are routed again.
+#
+# One-corner what-ifs on route-top-22's sign-off layout and parasitics gave,
+# for one trim off u_store.u_ram_1's clock, a leg with an HB3 for
+# u_store.u_ram_0's address bit 0 and four swaps (two hold cells a rung
+# faster, a buffer and an AO22 one size up), every store pin from the
+# command port within +2.7 to +31.3 ps of setup at SS and +7.1 to +57.1 ps
+# of hold at FF (placement estimates for the changed nets).
+#
+# The session loads both corners, so its port delays run from one reference
+# register. The sign-off command reads one corner a session and takes the
+# register nearest that corner's mean. The port delays are set on the
+# register nearest the slow corner's mean, as in the ECO, and each port
+# path's hold at FF is read with the difference between the fast-corner
+# latencies of that register and of the one nearest the fast corner's mean
+# (route-top-22: the flow read -19.0 ps of hold at FF where sign-off read
+# -6.9 ps).
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/backend_timing.tcl
+source $::env(FLOW_DIR)/common/backend_checks.tcl
+source $::env(FLOW_DIR)/common/backend_route.tcl
+source $::env(FLOW_DIR)/common/backend_eco.tcl
+
+set ::clock_tree_built 1
+open_stage 8_eco
+
+# The level sets top_signal_layer, layer_adjustments and route_iterations.
+source $hook_dir/route.tcl
+
+set window_setup_goal  5.0
+set window_hold_goal   5.0
+set window_hold_weight 2.0
+set window_rounds      24
+set window_ladder      {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set window_leg_cells   {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set window_spef        $level_dir/8_eco.spef
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers \
+  -signal $min_signal_layer-$top_signal_layer \
+  -clock $min_clock_layer-$top_signal_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set edge_blockages [block_macro_edges $macro_names]
+global_route -congestion_iterations 30 -allow_congestion
+
+read_mode_constraints
+estimate_parasitics -placement
+read_parasitics $window_spef
+
+# -----------------------------------------------------------------------------
+# Port references
+# -----------------------------------------------------------------------------
+# The register nearest a corner's mean and its latency at every corner
+proc nearest_register {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    utl::error FLW 150 "No mean clock arrival of $clock at $corner."
+  }
+  set mean [dict get $means $corner]
+  set best ""
+  set best_off 1e9
+  dict for {pin corners} $pins {
+    set off [expr {abs([dict get $corners $corner] - $mean)}]
+    if {$off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  return [list [get_full_name $best] [dict get $pins $best]]
+}
+
+# Port delays set again on the register nearest the slow corner's mean; the
+# difference in ps at FF, per clock, between sign-off's reference and it
+set port_ff_shift [dict create]
+proc align_ports {} {
+  set file $::level_dir/reports/window_port_delays.sdc
+  write_sdc -no_timestamp $file
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set references [dict create]
+  set count 0
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay .* -clock \[get_clocks \{(\w+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $line -> kind clock old]} {
+      continue
+    }
+    if {![dict exists $references $clock]} {
+      lassign [nearest_register $clock ss] slow slow_latency
+      lassign [nearest_register $clock ff] fast fast_latency
+      dict set references $clock $slow
+      set shift [expr {([dict get $fast_latency ff] - [dict get $slow_latency ff]) * 1e12}]
+      dict set ::port_ff_shift $clock $shift
+      utl::info FLW 151 [format "Port delays of %s on %s; the fast corner's reference %s is %+.1f ps from it at FF." \
+        $clock $slow $fast $shift]
+    }
+    set line [string map [list " -add_delay" "" "\{$old\}" "\{[dict get $references $clock]\}"] $line]
+    eval $line
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 152 "No port delay with a reference register in $file."
+  }
+}
+align_ports
+
+# -----------------------------------------------------------------------------
+# Window pins and their figures
+# -----------------------------------------------------------------------------
+# Input pins of macros, partitions left out, with a path from an input port
+set partition_masters [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+proc window_pins {} {
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $::partition_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![is_clock_pin $iterm]} {
+        lappend candidates [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {![llength $candidates]} {
+    return {}
+  }
+  # One search from every input port to every candidate pin
+  set found {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins $candidates] \
+      -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1] {
+    lappend found [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $found]
+}
+
+# A clock input: of clock use in the LEF, or a register clock in Liberty
+proc is_clock_pin {iterm} {
+  if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    return 1
+  }
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin is_register_clock]
+}
+
+proc worst_of {paths} {
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Setup at SS and hold (the worse of SS, and of FF on sign-off's reference)
+# in ps
+# The worst paths to each pin at FF are read up to window_hold_paths
+# unique paths, so that a register's path stays in view below a port's.
+set window_hold_paths 8
+proc pin_window {name} {
+  set pin   [get_pins $name]
+  set setup [worst_of [find_timing_paths -to $pin -path_delay max -corner ss]]
+  set hold  [worst_of [find_timing_paths -to $pin -path_delay min -corner ss]]
+  foreach path [find_timing_paths -to $pin -path_delay min -corner ff \
+      -endpoint_path_count $::window_hold_paths -unique_paths_to_endpoint] {
+    set slack [get_property $path slack]
+    if {[get_property [get_property $path startpoint] is_port]} {
+      set clock [get_property [get_property $path endpoint_clock] name]
+      if {[dict exists $::port_ff_shift $clock]} {
+        set slack [expr {$slack + [dict get $::port_ff_shift $clock]}]
+      }
+    }
+    set hold [expr {min($hold, $slack)}]
+  }
+  return [list $setup $hold]
+}
+
+proc pin_score {window} {
+  lassign $window setup hold
+  return [expr {min($setup - $::window_setup_goal, $::window_hold_weight * ($hold - $::window_hold_goal))}]
+}
+
+# The worst pin and the worst score over the window pins that are not stuck.
+# A pin is stuck once no move improves it; the search then goes on to the
+# next, and no later move may take a stuck pin more than 0.5 ps further.
+set stuck [dict create]
+proc worst_window {} {
+  set worst 1e9
+  set worst_pin ""
+  foreach name $::window_names {
+    if {[dict exists $::stuck $name]} {
+      continue
+    }
+    set score [pin_score [pin_window $name]]
+    if {$score < $worst} {
+      set worst $score
+      set worst_pin $name
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+proc stuck_scores {} {
+  set scores {}
+  dict for {name score} $::stuck {
+    lappend scores [pin_score [pin_window $name]]
+  }
+  return $scores
+}
+
+proc stuck_hold {before after} {
+  foreach old $before new $after {
+    if {$new < $old - 0.5} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc report_windows {title} {
+  set file $::level_dir/reports/window.txt
+  set out [open $file a]
+  puts $out "$title"
+  puts $out [format "  %-44s %9s %9s" Pin "setup ss" "hold"]
+  foreach name $::window_names {
+    lassign [pin_window $name] setup hold
+    puts $out [format "  %-44s %9.1f %9.1f" $name $setup $hold]
+  }
+  close $out
+}
+
+# -----------------------------------------------------------------------------
+# Side slack of the cells that a move touches
+# -----------------------------------------------------------------------------
+# Worst setup at SS and hold at SS and FF through each output of the cells,
+# over paths that end elsewhere than at a window pin, whose windows the
+# score judges: up to window_side_paths endpoints a search.
+set window_side_paths 50
+proc worst_elsewhere {paths} {
+  foreach path $paths {
+    if {![dict exists $::window_set [get_full_name [get_property $path endpoint]]]} {
+      return [get_property $path slack]
+    }
+  }
+  return 1e9
+}
+
+proc side_slacks {names} {
+  set figures {}
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      lappend figures [worst_elsewhere [find_timing_paths -through $pin -path_delay max -corner ss \
+        -group_path_count $::window_side_paths -endpoint_path_count 1]]
+      foreach corner {ss ff} {
+        lappend figures [worst_elsewhere [find_timing_paths -through $pin -path_delay min -corner $corner \
+          -group_path_count $::window_side_paths -endpoint_path_count 1]]
+      }
+    }
+  }
+  return $figures
+}
+
+# Each side figure at its goal or no worse than before. The port-reference
+# shift is left out here, which reads FF hold on the safe side when the
+# shift is positive.
+proc sides_hold {before after} {
+  foreach old $before new $after {
+    if {$new < min($old, $::window_setup_goal) - 0.05} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# -----------------------------------------------------------------------------
+# Moves
+# -----------------------------------------------------------------------------
+# Each move is a list: kind, then its arguments. apply_move returns the
+# cells whose side slack is judged; undo_move puts the netlist back.
+proc master_of {name} {
+  return [[[$::block findInst $name] getMaster] getName]
+}
+
+proc swap_master {name master} {
+  [$::block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc net_of {name term} {
+  return [[[$::block findInst $name] findITerm $term] getNet]
+}
+
+# The iterm of an instance pin given as inst/term
+proc iterm_of {pin} {
+  set at [string last / $pin]
+  return [[$::block findInst [string range $pin 0 [expr {$at - 1}]]] findITerm [string range $pin [expr {$at + 1}] end]]
+}
+
+set leg_count 0
+proc apply_move {move} {
+  lassign $move kind a b c
+  switch $kind {
+    swap {
+      # a: cell, b: new master
+      dict set ::undo_state $a [master_of $a]
+      swap_master $a $b
+      return [list $a]
+    }
+    trim {
+      # a: trim buffer, b: its macro; the buffer's loads move to its input net
+      set in  [net_of $a A]
+      set out [net_of $a Y]
+      set loads {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne [$::block findInst $a]} {
+          lappend loads $iterm
+        }
+      }
+      dict set ::undo_state $a $loads
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in
+      }
+      return [list]
+    }
+    leg {
+      # a: hold cell, b: load pin (inst/term) on its output, c: leg master
+      set in   [net_of $a A]
+      set load [iterm_of $b]
+      set old  [$load getNet]
+      lassign [[$load getInst] getLocation] x y
+      set name window_leg_$::leg_count
+      set net  [odb::dbNet_create $::block ${name}_net]
+      set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $c] $name]
+      $inst setLocation [expr {$x - round(1.0 * $::dbu)}] $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $in
+      $load disconnect
+      $load connect $net
+      [$inst findITerm Y] connect $net
+      incr ::leg_count
+      dict set ::undo_state $name [list $load $old $net]
+      return [list $name]
+    }
+  }
+}
+
+# The cells whose side slack a move may change, each there before it
+proc move_cells {move} {
+  lassign $move kind a b c
+  switch $kind {
+    swap { return [list $a] }
+    trim { return [list $b] }
+    leg  { return [list $a [string range $b 0 [expr {[string last / $b] - 1}]]] }
+  }
+}
+
+proc undo_move {move} {
+  lassign $move kind a b c
+  switch $kind {
+    swap {
+      swap_master $a [dict get $::undo_state $a]
+    }
+    trim {
+      set out [net_of $a Y]
+      foreach iterm [dict get $::undo_state $a] {
+        $iterm disconnect
+        $iterm connect $out
+      }
+    }
+    leg {
+      set name window_leg_[expr {$::leg_count - 1}]
+      lassign [dict get $::undo_state $name] load old net
+      $load disconnect
+      $load connect $old
+      odb::dbInst_destroy [$::block findInst $name]
+      odb::dbNet_destroy $net
+      incr ::leg_count -1
+    }
+  }
+}
+
+# A trim buffer to drop from a macro's clock: the last buffer named trim_*
+# ahead of the macro's clock pin, through the buffer that drives that pin
+proc clock_trim_of {macro} {
+  set inst [$::block findInst $macro]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {![is_clock_pin $iterm]} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set step 0} {$step < 4} {incr step} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      if {[string match trim_* [$driver getName]] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
+        return [$driver getName]
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+# A hold cell's rung of the same threshold, one step faster, or ""
+proc ladder_step {master step} {
+  if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} $master -> base suffix]} {
+    return ""
+  }
+  set at [lsearch -exact $::window_ladder $base]
+  if {$at < 0} {
+    return ""
+  }
+  set next [expr {$at + $step}]
+  if {$next < 0 || $next >= [llength $::window_ladder]} {
+    return ""
+  }
+  return [lindex $::window_ladder $next]_$suffix
+}
+
+# The moves for one pin, by the side that limits it
+proc moves_for {name} {
+  lassign [pin_window $name] setup hold
+  set moves {}
+  set hold_limited [expr {$::window_hold_weight * ($hold - $::window_hold_goal) < $setup - $::window_setup_goal}]
+  if {$hold_limited} {
+    set macro [get_full_name [get_cells -of_objects [get_pins $name]]]
+    set trim [clock_trim_of $macro]
+    if {$trim ne ""} {
+      lappend moves [list trim $trim $macro]
+    }
+    return $moves
+  }
+  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner ss] 0]
+  set points {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    lappend points [list [get_full_name $pin] [get_property $pin direction] [get_property $pin is_port]]
+  }
+  for {set at 0} {$at < [llength $points]} {incr at} {
+    lassign [lindex $points $at] pin direction is_port
+    if {$direction ne "output" || $is_port} {
+      continue
+    }
+    set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set master [master_of $cell]
+    set next [lindex [lindex $points [expr {$at + 1}]] 0]
+    if {[string match HB* $master]} {
+      set loads [expr {[llength [[net_of $cell Y] getITerms]] - 1}]
+      if {$loads == 1} {
+        set faster [ladder_step $master -1]
+        if {$faster ne ""} {
+          lappend moves [list swap $cell $faster]
+        }
+      } elseif {$next ne ""} {
+        regexp {_(ASAP7_75t_\w+)$} $master -> suffix
+        foreach base $::window_leg_cells {
+          lappend moves [list leg $cell $next ${base}_$suffix]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] == 0} {
+      set stronger [stronger_master $master]
+      if {$stronger ne ""} {
+        lappend moves [list swap $cell $stronger]
+      }
+    }
+  }
+  return $moves
+}
+
+# -----------------------------------------------------------------------------
+# Greedy rounds
+# -----------------------------------------------------------------------------
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+set window_names [window_pins]
+set window_set [dict create]
+foreach name $window_names {
+  dict set window_set $name 1
+}
+utl::info FLW 153 "[llength $window_names] macro pins fed from input ports: [join $window_names {, }]"
+if {![llength $window_names]} {
+  utl::warn FLW 154 "No macro pin is fed from an input port; the database passes through."
+}
+file delete -force $level_dir/reports/window.txt
+report_windows "Windows of the ECO's database (ps)"
+
+# Extracted parasitics again, placement estimates for nets that they lack.
+# A net whose pins a move changes loses its extracted parasitics in the
+# timer, so every move that changes connections is judged on this after it
+# is made, and the parasitics are read again once it is undone.
+proc restore_parasitics {} {
+  estimate_parasitics -placement
+  read_parasitics $::window_spef
+}
+
+proc connects {move} {
+  return [expr {[lindex $move 0] ne "swap"}]
+}
+
+# A candidate ranks above another by the worst window, and within 0.5 ps of
+# it by the window of the pin that the round works on.
+proc ranks_above {worst target best_worst best_target} {
+  if {$worst > $best_worst + 0.5} {
+    return 1
+  }
+  return [expr {abs($worst - $best_worst) <= 0.5 && $target > $best_target}]
+}
+
+global_route -start_incremental
+set undo_state [dict create]
+set applied {}
+set started [clock seconds]
+for {set round 0} {$round < $window_rounds && [llength $window_names]} {incr round} {
+  lassign [worst_window] score pin
+  if {$score >= 0} {
+    utl::info FLW 155 [format "Round %d: every window pin within its goals (worst %s, %+.1f ps)." $round $pin $score]
+    break
+  }
+  # A move must keep the worst window and improve it or this pin's by 0.5 ps.
+  set best ""
+  set best_worst -1e9
+  set best_target -1e9
+  foreach move [moves_for $pin] {
+    set cells [move_cells $move]
+    set sides_before [side_slacks $cells]
+    set stuck_before [stuck_scores]
+    apply_move $move
+    if {[connects $move]} {
+      restore_parasitics
+    }
+    set worst  [lindex [worst_window] 0]
+    set target [pin_score [pin_window $pin]]
+    set ok [expr {[sides_hold $sides_before [side_slacks $cells]] && [stuck_hold $stuck_before [stuck_scores]]}]
+    set useful [expr {$worst >= $score - 0.05 && ($worst > $score + 0.5 || $target > $score + 0.5)}]
+    utl::info FLW 156 [format "Round %d, %s: %s gives %+.1f ps, this pin %+.1f ps%s" $round $pin $move $worst $target \
+      [expr {!$ok ? " (side paths worse, refused)" : (!$useful ? " (no gain)" : "")}]]
+    if {$ok && $useful && [ranks_above $worst $target $best_worst $best_target]} {
+      set best $move
+      set best_worst $worst
+      set best_target $target
+    }
+    undo_move $move
+    if {[connects $move]} {
+      restore_parasitics
+    }
+  }
+  if {$best eq ""} {
+    utl::info FLW 157 [format "Round %d: no move improves %s (%+.1f ps); it stays as it is." $round $pin $score]
+    dict set stuck $pin $score
+    continue
+  }
+  apply_move $best
+  lassign $best kind a
+  if {$kind eq "trim"} {
+    # The trim buffer, its loads gone, leaves the netlist with its net.
+    set out [net_of $a Y]
+    odb::dbInst_destroy [$block findInst $a]
+    odb::dbNet_destroy $out
+  }
+  lappend applied $best
+  restore_parasitics
+  utl::info FLW 158 [format "Round %d: %s, worst window %+.1f to %+.1f ps, this pin %+.1f ps (%d s)." \
+    $round $best $score $best_worst $best_target [expr {[clock seconds] - $started}]]
+}
+utl::info FLW 159 "Window moves: [llength $applied]."
+report_windows "Windows after the moves, placement estimates for the changed nets (ps)"
+
+# -----------------------------------------------------------------------------
+# Legalization and routing of the changed nets
+# -----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 160 "Legalization with the other cells locked failed ($message); every cell is freed."
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -global -left 0 -right 0
+global_connect
+
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+utl::info FLW 161 "The moves changed [llength $changed] nets: [join [lmap net $changed {$net getName}] {, }]"
+
+set drc_report $level_dir/reports/window_drc.rpt
+if {[llength $changed]} {
+  route_details $drc_report
+} else {
+  file copy -force $level_dir/reports/eco_drc.rpt $drc_report
+}
+remove_blockages $edge_blockages
+set antennas [check_antennas -report_file $level_dir/reports/antenna_window.rpt]
+save_stage 8_window
+
+# -----------------------------------------------------------------------------
+# Extracted timing and checks
+# -----------------------------------------------------------------------------
+extract_to $level_dir/8_window.spef
+read_parasitics $level_dir/8_window.spef
+set window_spef $level_dir/8_window.spef
+report_windows "Windows after the route, extracted (ps)"
+read_flow_constraints
+align_ports
+read_parasitics $level_dir/8_window.spef
+record_slack 8_window "windows, extracted"
+read_mode_constraints
+align_ports
+read_parasitics $level_dir/8_window.spef
+report_stage 8_window
+
+set markers [route_markers $drc_report]
+if {[llength $markers]} {
+  utl::warn FLW 162 "The window route left [join $markers {, }]"
+}
+
+fail_on_faults [concat \
+  [expr {[file exists $drc_report] ? {} : [list "no router report $drc_report"]}] \
+  [unrouted_nets] \
+  [expr {$antennas > 0 ? [list "$antennas antenna violations"] : {}}] \
+  [illegal_placement] \
+  [unconnected_supplies]]
