@@ -139,6 +139,20 @@ proc align_ports {} {
   }
 }
 align_ports
+# The registers' mean clock arrival at SS, per clock, and each clock's port
+# skew goal: 5% of its period, the command's limit, less 3 ps
+set clock_means [dict create]
+set clock_skew_goals [dict create]
+foreach clock [all_clocks] {
+  if {[get_property $clock is_virtual] || [catch {::clock_arrival::measure [get_property $clock name]} measured]} {
+    continue
+  }
+  lassign $measured name pins means
+  if {[dict exists $means ss]} {
+    dict set clock_means $name [dict get $means ss]
+    dict set clock_skew_goals $name [expr {0.05 * [get_property $clock period] - 3.0}]
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Window pins and their figures
@@ -168,6 +182,110 @@ proc window_pins {} {
     lappend found [get_full_name [get_property $path endpoint]]
   }
   return [lsort -unique $found]
+}
+
+# The database instance of a name as the timer gives it: the database keeps
+# the escapes of bus names, which the timer's names drop.
+proc db_inst {name} {
+  set cells [get_cells -quiet $name]
+  if {![llength $cells]} {
+    return "NULL"
+  }
+  return [sta::sta_to_db_inst $cells]
+}
+
+# -----------------------------------------------------------------------------
+# Registers
+# -----------------------------------------------------------------------------
+# The data pins of registers that miss setup at SS or hold at SS or FF
+# (hold from a port on sign-off's reference), and the data pin of each
+# register at a port whose clock arrives further from the registers' mean
+# at SS than its clock's skew goal (47 ps for clk, against the command's
+# limit of 50 ps). In
+# route-top-23 sign-off read -11.4 ps of setup from fill_valid to the fill
+# buffer's level[6], level[1] 52.9 ps after the mean and 0.09 ps of hold
+# missed at SS on one scan input. For those, a register's clock may take
+# one more trim buffer (window_clock_buffer), or lose a trim buffer that
+# drives it alone, and a data pin short of hold may take a delay cell of
+# the ladder in front of it.
+set window_skew_weight 1.0
+set window_clock_buffer BUFx4_ASAP7_75t_L
+set skew_registers [dict create]
+
+proc is_register {name} {
+  set inst [db_inst $name]
+  return [expr {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}]
+}
+
+# The clock latency of a register at SS, midway between early and late, in
+# ps from the mean of all registers at the start of the stage
+proc register_clock {register} {
+  set vertex [lindex [[get_pins $register/CLK] vertices] 0]
+  return [lindex [dict keys [::clock_arrival::at_vertex $vertex rise 1]] 0]
+}
+
+proc register_offset {register} {
+  set vertex [lindex [[get_pins $register/CLK] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise 1]
+  set clock [lindex [dict keys $times] 0]
+  if {$clock eq "" || ![dict exists $::clock_means $clock]} {
+    return 0.0
+  }
+  return [expr {([dict get $times $clock ss] - [dict get $::clock_means $clock]) * 1e12}]
+}
+
+proc skew_goal {register} {
+  set clock [register_clock $register]
+  return [expr {[dict exists $::clock_skew_goals $clock] ? [dict get $::clock_skew_goals $clock] : 1e9}]
+}
+
+proc register_pins {} {
+  set found {}
+  # Setup and hold misses at register data pins
+  foreach side {max min} corners {{ss} {ss ff}} {
+    foreach corner $corners {
+      foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+          -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {[is_register [pin_instance $pin]]} {
+          lappend found $pin
+        }
+      }
+    }
+  }
+  set missing {}
+  foreach pin [lsort -unique $found] {
+    lassign [pin_window $pin] setup hold
+    if {$setup < 0 || $hold < 0} {
+      lappend missing $pin
+    }
+  }
+  # Registers at ports: data pins reached from an input, and registers
+  # that launch to an output
+  set registers {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [all_registers -data_pins] \
+      -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1] {
+    lappend registers [pin_instance [get_full_name [get_property $path endpoint]]]
+  }
+  foreach path [find_timing_paths -from [all_registers -clock_pins] -to [all_outputs] \
+      -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1] {
+    lappend registers [pin_instance [get_full_name [get_property $path startpoint]]]
+  }
+  set registers [lsort -unique $registers]
+  set over {}
+  foreach register $registers {
+    if {![is_register $register]} {
+      continue
+    }
+    set offset [register_offset $register]
+    dict set ::skew_registers $register [skew_goal $register]
+    if {abs($offset) > [dict get $::skew_registers $register]} {
+      utl::info FLW 163 [format "Port register %s at %+.1f ps from the mean at SS." $register $offset]
+      lappend over $register/D
+    }
+  }
+  utl::info FLW 164 "[llength $registers] registers at ports; [llength $missing] register pins miss setup or hold, [llength $over] registers lie over the skew goal."
+  return [lsort -unique [concat $missing $over]]
 }
 
 # A clock input: of clock use in the LEF, or a register clock in Liberty
@@ -214,6 +332,21 @@ proc pin_score {window} {
   return [expr {min($setup - $::window_setup_goal, $::window_hold_weight * ($hold - $::window_hold_goal))}]
 }
 
+# The score of a window pin, with the port skew term where its register is
+# one of those listed in skew_registers
+proc score_of {name} {
+  set score [pin_score [pin_window $name]]
+  set register [pin_instance $name]
+  if {[dict exists $::skew_registers $register]} {
+    set score [expr {min($score, $::window_skew_weight * ([dict get $::skew_registers $register] - abs([register_offset $register])))}]
+  }
+  return $score
+}
+
+proc pin_instance {name} {
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
 # The worst pin and the worst score over the window pins that are not stuck.
 # A pin is stuck once no move improves it; the search then goes on to the
 # next, and no later move may take a stuck pin more than 0.5 ps further.
@@ -225,7 +358,7 @@ proc worst_window {} {
     if {[dict exists $::stuck $name]} {
       continue
     }
-    set score [pin_score [pin_window $name]]
+    set score [score_of $name]
     if {$score < $worst} {
       set worst $score
       set worst_pin $name
@@ -237,7 +370,7 @@ proc worst_window {} {
 proc stuck_scores {} {
   set scores {}
   dict for {name score} $::stuck {
-    lappend scores [pin_score [pin_window $name]]
+    lappend scores [score_of $name]
   }
   return $scores
 }
@@ -255,10 +388,12 @@ proc report_windows {title} {
   set file $::level_dir/reports/window.txt
   set out [open $file a]
   puts $out "$title"
-  puts $out [format "  %-44s %9s %9s" Pin "setup ss" "hold"]
+  puts $out [format "  %-52s %9s %9s %11s" Pin "setup ss" "hold" "skew at ss"]
   foreach name $::window_names {
     lassign [pin_window $name] setup hold
-    puts $out [format "  %-44s %9.1f %9.1f" $name $setup $hold]
+    set owner [pin_instance $name]
+    set skew [expr {[dict exists $::skew_registers $owner] ? [format %+.1f [register_offset $owner]] : "-"}]
+    puts $out [format "  %-52s %9.1f %9.1f %11s" $name $setup $hold $skew]
   }
   close $out
 }
@@ -282,6 +417,17 @@ proc worst_elsewhere {paths} {
 proc side_slacks {names} {
   set figures {}
   foreach name $names {
+    if {[is_register $name]} {
+      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+          continue
+        }
+        lappend figures [worst_elsewhere [find_timing_paths -to $pin -path_delay max -corner ss]]
+        foreach corner {ss ff} {
+          lappend figures [worst_elsewhere [find_timing_paths -to $pin -path_delay min -corner $corner]]
+        }
+      }
+    }
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
       lappend figures [worst_elsewhere [find_timing_paths -through $pin -path_delay max -corner ss \
         -group_path_count $::window_side_paths -endpoint_path_count 1]]
@@ -312,21 +458,21 @@ proc sides_hold {before after} {
 # Each move is a list: kind, then its arguments. apply_move returns the
 # cells whose side slack is judged; undo_move puts the netlist back.
 proc master_of {name} {
-  return [[[$::block findInst $name] getMaster] getName]
+  return [[[db_inst $name] getMaster] getName]
 }
 
 proc swap_master {name master} {
-  [$::block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  [db_inst $name] swapMaster [[ord::get_db] findMaster $master]
 }
 
 proc net_of {name term} {
-  return [[[$::block findInst $name] findITerm $term] getNet]
+  return [[[db_inst $name] findITerm $term] getNet]
 }
 
 # The iterm of an instance pin given as inst/term
 proc iterm_of {pin} {
   set at [string last / $pin]
-  return [[$::block findInst [string range $pin 0 [expr {$at - 1}]]] findITerm [string range $pin [expr {$at + 1}] end]]
+  return [[db_inst [string range $pin 0 [expr {$at - 1}]]] findITerm [string range $pin [expr {$at + 1}] end]]
 }
 
 set leg_count 0
@@ -345,7 +491,7 @@ proc apply_move {move} {
       set out [net_of $a Y]
       set loads {}
       foreach iterm [$out getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne [$::block findInst $a]} {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne [db_inst $a]} {
           lappend loads $iterm
         }
       }
@@ -358,24 +504,35 @@ proc apply_move {move} {
     }
     leg {
       # a: hold cell, b: load pin (inst/term) on its output, c: leg master
-      set in   [net_of $a A]
-      set load [iterm_of $b]
-      set old  [$load getNet]
-      lassign [[$load getInst] getLocation] x y
-      set name window_leg_$::leg_count
-      set net  [odb::dbNet_create $::block ${name}_net]
-      set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $c] $name]
-      $inst setLocation [expr {$x - round(1.0 * $::dbu)}] $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $in
-      $load disconnect
-      $load connect $net
-      [$inst findITerm Y] connect $net
-      incr ::leg_count
-      dict set ::undo_state $name [list $load $old $net]
-      return [list $name]
+      return [insert_cell [net_of $a A] $b $c]
+    }
+    delay {
+      # a: load pin (inst/term), b: master put in front of it
+      return [insert_cell [[iterm_of $a] getNet] $a $b]
     }
   }
+}
+
+# A new cell of master driving the load pin, fed from net source
+proc insert_cell {source pin master} {
+  set load [iterm_of $pin]
+  set old  [$load getNet]
+  lassign [[$load getInst] getLocation] x y
+  set name window_cell_$::leg_count
+  set net  [odb::dbNet_create $::block ${name}_net]
+  if {[$old getSigType] eq "CLOCK"} {
+    $net setSigType CLOCK
+  }
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {$x - round(1.0 * $::dbu)}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $source
+  $load disconnect
+  $load connect $net
+  [$inst findITerm Y] connect $net
+  incr ::leg_count
+  dict set ::undo_state $name [list $load $old $net]
+  return [list $name]
 }
 
 # The cells whose side slack a move may change, each there before it
@@ -383,8 +540,9 @@ proc move_cells {move} {
   lassign $move kind a b c
   switch $kind {
     swap { return [list $a] }
-    trim { return [list $b] }
-    leg  { return [list $a [string range $b 0 [expr {[string last / $b] - 1}]]] }
+    trim  { return [list $b] }
+    leg   { return [list $a [pin_instance $b]] }
+    delay { return [list [pin_instance $a]] }
   }
 }
 
@@ -401,22 +559,23 @@ proc undo_move {move} {
         $iterm connect $out
       }
     }
-    leg {
-      set name window_leg_[expr {$::leg_count - 1}]
+    leg - delay {
+      set name window_cell_[expr {$::leg_count - 1}]
       lassign [dict get $::undo_state $name] load old net
       $load disconnect
       $load connect $old
-      odb::dbInst_destroy [$::block findInst $name]
+      odb::dbInst_destroy [db_inst $name]
       odb::dbNet_destroy $net
       incr ::leg_count -1
     }
   }
 }
 
-# A trim buffer to drop from a macro's clock: the last buffer named trim_*
-# ahead of the macro's clock pin, through the buffer that drives that pin
+# A trim buffer to drop from a macro's or a register's clock: the last
+# buffer named *trim_* that drives it alone, ahead of its clock pin or of
+# the buffers that drive that pin
 proc clock_trim_of {macro} {
-  set inst [$::block findInst $macro]
+  set inst [db_inst $macro]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
       continue
@@ -435,7 +594,7 @@ proc clock_trim_of {macro} {
       if {$driver eq ""} {
         return ""
       }
-      if {[string match trim_* [$driver getName]] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
+      if {[string match *trim_* [$driver getName]] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
         return [$driver getName]
       }
       if {![string match BUF* [[$driver getMaster] getName]]} {
@@ -467,14 +626,37 @@ proc ladder_step {master step} {
 proc moves_for {name} {
   lassign [pin_window $name] setup hold
   set moves {}
-  set hold_limited [expr {$::window_hold_weight * ($hold - $::window_hold_goal) < $setup - $::window_setup_goal}]
-  if {$hold_limited} {
-    set macro [get_full_name [get_cells -of_objects [get_pins $name]]]
-    set trim [clock_trim_of $macro]
-    if {$trim ne ""} {
-      lappend moves [list trim $trim $macro]
+  set owner [pin_instance $name]
+  set setup_term [expr {$setup - $::window_setup_goal}]
+  set hold_term  [expr {$::window_hold_weight * ($hold - $::window_hold_goal)}]
+  set skew_term  1e9
+  if {[dict exists $::skew_registers $owner]} {
+    set offset [register_offset $owner]
+    set skew_term [expr {$::window_skew_weight * ([dict get $::skew_registers $owner] - abs($offset))}]
+  }
+  set trim [clock_trim_of $owner]
+  if {$skew_term < min($setup_term, $hold_term)} {
+    if {$offset > 0 && $trim ne ""} {
+      lappend moves [list trim $trim $owner]
+    } elseif {$offset < 0} {
+      lappend moves [list delay $owner/CLK $::window_clock_buffer]
     }
     return $moves
+  }
+  if {$hold_term < $setup_term} {
+    if {$trim ne ""} {
+      lappend moves [list trim $trim $owner]
+    }
+    if {[is_register $owner]} {
+      regexp {_(ASAP7_75t_\w+)$} [master_of $owner] -> suffix
+      foreach base $::window_leg_cells {
+        lappend moves [list delay $name ${base}_$suffix]
+      }
+    }
+    return $moves
+  }
+  if {[is_register $owner]} {
+    lappend moves [list delay $owner/CLK $::window_clock_buffer]
   }
   set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner ss] 0]
   set points {}
@@ -536,12 +718,12 @@ foreach net [$block getNets] {
   }
 }
 
-set window_names [window_pins]
+set window_names [concat [window_pins] [register_pins]]
 set window_set [dict create]
 foreach name $window_names {
   dict set window_set $name 1
 }
-utl::info FLW 153 "[llength $window_names] macro pins fed from input ports: [join $window_names {, }]"
+utl::info FLW 153 "[llength $window_names] window pins: [join $window_names {, }]"
 if {![llength $window_names]} {
   utl::warn FLW 154 "No macro pin is fed from an input port; the database passes through."
 }
@@ -593,7 +775,7 @@ for {set round 0} {$round < $window_rounds && [llength $window_names]} {incr rou
       restore_parasitics
     }
     set worst  [lindex [worst_window] 0]
-    set target [pin_score [pin_window $pin]]
+    set target [score_of $pin]
     set ok [expr {[sides_hold $sides_before [side_slacks $cells]] && [stuck_hold $stuck_before [stuck_scores]]}]
     set useful [expr {$worst >= $score - 0.05 && ($worst > $score + 0.5 || $target > $score + 0.5)}]
     utl::info FLW 156 [format "Round %d, %s: %s gives %+.1f ps, this pin %+.1f ps%s" $round $pin $move $worst $target \
@@ -618,7 +800,7 @@ for {set round 0} {$round < $window_rounds && [llength $window_names]} {incr rou
   if {$kind eq "trim"} {
     # The trim buffer, its loads gone, leaves the netlist with its net.
     set out [net_of $a Y]
-    odb::dbInst_destroy [$block findInst $a]
+    odb::dbInst_destroy [db_inst $a]
     odb::dbNet_destroy $out
   }
   lappend applied $best
