@@ -456,6 +456,28 @@ The whole sign-off runs that were recorded by the command are in
      - -
      - 152.928 x 507.060 die
      - top_backend.rst, section 21
+   * - route-top-23
+     - lomond_swz
+     - window stage on route-top-22's ECO database, GDS, views, sign-off
+     - -11.4 (sign-off, fill_valid to the fill level; every store pin met)
+     - -16.5
+     - -0.09 (sign-off, SS)
+     - 0
+     - 0
+     - 19,869
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 22
+   * - route-top-24
+     - lomond_swz
+     - window stage with registers, GDS, views, sign-off
+     - -0.6 (sign-off, fill_valid to level[0])
+     - -0.6
+     - -0.10 (sign-off, SS)
+     - 0
+     - 0
+     - 19,869
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 22
 
 2 Own checks on their bad inputs
 ================================
