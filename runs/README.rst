@@ -478,6 +478,17 @@ The whole sign-off runs that were recorded by the command are in
      - 19,869
      - 152.928 x 507.060 die
      - top_backend.rst, section 22
+   * - route-top-25
+     - lomond_swz
+     - window stage with clock repeaters (trial, stopped in its detailed route)
+     - \-
+     - \-
+     - -0.9 (stage, placement estimates, store address bit 1)
+     - \-
+     - \-
+     - \-
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 22
 
 2 Own checks on their bad inputs
 ================================

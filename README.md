@@ -67,9 +67,9 @@ Two own checks miss on route-top-24. `make clockslew` reads 249.0 ps and
 clock-path limit: two tree nets of this placement cross partition 1 and
 the cap from the east strip, and their slew is wire-bound (sign-off's
 clocks check reads the registers' clock pins, 38.4 ps at TT, and passes).
-A trial (route-top-25) gives such nets repeaters around the partitions,
-with trim buffers that give back the wire's delay; it is recorded in
-section 22. `make flat_timing` reads -15.4 ps of setup at SS on input paths
+A trial (route-top-25, stopped) gave such nets repeaters around the
+partitions, with trim buffers that gave back the wire's delay at SS, and
+left two store address pins short of hold (section 22). `make flat_timing` reads -15.4 ps of setup at SS on input paths
 to the fill level, since flat timing's mean clock arrival, which the port
 budgets follow, takes in the partitions' registers and lies 14.6 ps later
 than the top's own. Every open item stands in `signoff/pending` with its
