@@ -25,7 +25,8 @@ slack missed by fractions of a picosecond and static IR open (a `tool:`
 row), and the own clock slew and flat timing checks miss. The figures
 below come from the runs `route-part-10` and `route-top-24` (`runs/`); the
 top's flow is that of commit 47113c5 (README and records of the following
-commit), on the RTL of commit 41b01b8.
+commit), on the RTL of commit 41b01b8. The fresh-clone run of `.ci/run` at
+commit 64e5318 passed its 14 steps in 11 minutes.
 
 The partition (run `route-part-10`) passes every check of the command:
 worst setup +67.3 ps and hold +9.6 ps over every corner and mode, static IR drop
