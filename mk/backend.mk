@@ -69,8 +69,10 @@ eco: route
 # stage reads the ECO's database.
 WINDOW_lomond_swz := 1
 
+# A second pass reads the first pass's routed and extracted database and
+# takes what that route moved.
 ifeq ($(WINDOW_$(LEVEL)),1)
-PATCH_FROM := 8_window
+PATCH_FROM := 8_window_2
 window: eco
 	@$(STAGE) window $(OUT)/8_window.odb \
 	  "flow/common/window.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
@@ -78,6 +80,12 @@ window: eco
 	   $(SDC_FILES) $(OUT)/8_eco.odb $(OUT)/8_eco.spef \
 	   $(OUT)/reports/eco_drc.rpt $(BLOCK_VIEWS)" \
 	  $(OPENROAD) flow/common/window.tcl
+	@$(STAGE) window_2 $(OUT)/8_window_2.odb \
+	  "flow/common/window.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
+	   flow/common/backend_route.tcl flow/common/backend_eco.tcl \
+	   $(SDC_FILES) $(OUT)/8_window.odb $(OUT)/8_window.spef \
+	   $(OUT)/reports/window_drc.rpt $(BLOCK_VIEWS)" \
+	  env WINDOW_FROM=8_window WINDOW_TO=8_window_2 $(OPENROAD) flow/common/window.tcl
 else
 PATCH_FROM := 8_eco
 window: eco

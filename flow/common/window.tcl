@@ -53,8 +53,20 @@ source $::env(FLOW_DIR)/common/backend_checks.tcl
 source $::env(FLOW_DIR)/common/backend_route.tcl
 source $::env(FLOW_DIR)/common/backend_eco.tcl
 
+# The stage reads WINDOW_FROM (8_eco) and writes WINDOW_TO (8_window). A
+# second pass reads the first pass's routed and extracted database and
+# takes what that route moved: in route-top-26 the first pass met every
+# selected pin, and sign-off then read -2.1 ps of hold at SS at a scan
+# input (u_dispatch_1.wr_data[368]) that the first pass had not selected
+# and its own extracted reading showed. Reports carry the written stage's
+# name.
+set window_from [expr {[info exists ::env(WINDOW_FROM)] ? $::env(WINDOW_FROM) : "8_eco"}]
+set window_to   [expr {[info exists ::env(WINDOW_TO)] ? $::env(WINDOW_TO) : "8_window"}]
+set window_tag  [string range $window_to 2 end]
+set from_tag    [string range $window_from 2 end]
+
 set ::clock_tree_built 1
-open_stage 8_eco
+open_stage $window_from
 
 # The level sets top_signal_layer, layer_adjustments and route_iterations.
 source $hook_dir/route.tcl
@@ -65,7 +77,7 @@ set window_hold_weight 2.0
 set window_rounds      24
 set window_ladder      {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set window_leg_cells   {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set window_spef        $level_dir/8_eco.spef
+set window_spef        $level_dir/$window_from.spef
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -109,7 +121,7 @@ proc nearest_register {clock corner} {
 # difference in ps at FF, per clock, between sign-off's reference and it
 set port_ff_shift [dict create]
 proc align_ports {} {
-  set file $::level_dir/reports/window_port_delays.sdc
+  set file $::level_dir/reports/${::window_tag}_port_delays.sdc
   write_sdc -no_timestamp $file
   set in [open $file]
   set lines [split [read $in] \n]
@@ -197,8 +209,11 @@ proc db_inst {name} {
 # -----------------------------------------------------------------------------
 # Registers
 # -----------------------------------------------------------------------------
-# The data pins of registers that miss setup at SS or hold at SS or FF
-# (hold from a port on sign-off's reference), and the data pin of each
+# The data pins of registers with less than window_select_margin ps of
+# setup at SS or hold at SS or FF (hold from a port on sign-off's
+# reference; in route-top-24 sign-off read -0.6 ps of setup at the fill
+# level's bit 0 and -0.10 ps of hold at a scan input, where this stage had
+# read +0.7 ps and 0.0 ps and selected neither), and the data pin of each
 # register at a port whose clock arrives further from the registers' mean
 # at SS than its clock's skew goal (47 ps for clk, against the command's
 # limit of 50 ps). In
@@ -210,6 +225,7 @@ proc db_inst {name} {
 # the ladder in front of it.
 set window_skew_weight 1.0
 set window_clock_buffer BUFx4_ASAP7_75t_L
+set window_select_margin 2.0
 set skew_registers [dict create]
 
 proc is_register {name} {
@@ -244,7 +260,7 @@ proc register_pins {} {
   # Setup and hold misses at register data pins
   foreach side {max min} corners {{ss} {ss ff}} {
     foreach corner $corners {
-      foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+      foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $::window_select_margin \
           -group_path_count 1000 -endpoint_path_count 1] {
         set pin [get_full_name [get_property $path endpoint]]
         if {[is_register [pin_instance $pin]]} {
@@ -256,7 +272,7 @@ proc register_pins {} {
   set missing {}
   foreach pin [lsort -unique $found] {
     lassign [pin_window $pin] setup hold
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < $::window_select_margin || $hold < $::window_select_margin} {
       lappend missing $pin
     }
   }
@@ -385,7 +401,7 @@ proc stuck_hold {before after} {
 }
 
 proc report_windows {title} {
-  set file $::level_dir/reports/window.txt
+  set file $::level_dir/reports/$::window_tag.txt
   set out [open $file a]
   puts $out "$title"
   puts $out [format "  %-52s %9s %9s %11s" Pin "setup ss" "hold" "skew at ss"]
@@ -518,7 +534,7 @@ proc insert_cell {source pin master} {
   set load [iterm_of $pin]
   set old  [$load getNet]
   lassign [[$load getInst] getLocation] x y
-  set name window_cell_$::leg_count
+  set name ${::window_tag}_cell_$::leg_count
   set net  [odb::dbNet_create $::block ${name}_net]
   if {[$old getSigType] eq "CLOCK"} {
     $net setSigType CLOCK
@@ -560,7 +576,7 @@ proc undo_move {move} {
       }
     }
     leg - delay {
-      set name window_cell_[expr {$::leg_count - 1}]
+      set name ${::window_tag}_cell_[expr {$::leg_count - 1}]
       lassign [dict get $::undo_state $name] load old net
       $load disconnect
       $load connect $old
@@ -727,7 +743,7 @@ utl::info FLW 153 "[llength $window_names] window pins: [join $window_names {, }
 if {![llength $window_names]} {
   utl::warn FLW 154 "No macro pin is fed from an input port; the database passes through."
 }
-file delete -force $level_dir/reports/window.txt
+file delete -force $level_dir/reports/$window_tag.txt
 report_windows "Windows of the ECO's database (ps)"
 
 # Extracted parasitics again, placement estimates for nets that they lack.
@@ -855,31 +871,31 @@ foreach net [$block getNets] {
 global_route -end_incremental -allow_congestion
 utl::info FLW 161 "The moves changed [llength $changed] nets: [join [lmap net $changed {$net getName}] {, }]"
 
-set drc_report $level_dir/reports/window_drc.rpt
+set drc_report $level_dir/reports/${window_tag}_drc.rpt
 if {[llength $changed]} {
   route_details $drc_report
 } else {
-  file copy -force $level_dir/reports/eco_drc.rpt $drc_report
+  file copy -force $level_dir/reports/${from_tag}_drc.rpt $drc_report
 }
 remove_blockages $edge_blockages
-set antennas [check_antennas -report_file $level_dir/reports/antenna_window.rpt]
-save_stage 8_window
+set antennas [check_antennas -report_file $level_dir/reports/antenna_$window_tag.rpt]
+save_stage $window_to
 
 # -----------------------------------------------------------------------------
 # Extracted timing and checks
 # -----------------------------------------------------------------------------
-extract_to $level_dir/8_window.spef
-read_parasitics $level_dir/8_window.spef
-set window_spef $level_dir/8_window.spef
+extract_to $level_dir/$window_to.spef
+read_parasitics $level_dir/$window_to.spef
+set window_spef $level_dir/$window_to.spef
 report_windows "Windows after the route, extracted (ps)"
 read_flow_constraints
 align_ports
-read_parasitics $level_dir/8_window.spef
-record_slack 8_window "windows, extracted"
+read_parasitics $level_dir/$window_to.spef
+record_slack $window_to "windows, extracted"
 read_mode_constraints
 align_ports
-read_parasitics $level_dir/8_window.spef
-report_stage 8_window
+read_parasitics $level_dir/$window_to.spef
+report_stage $window_to
 
 set markers [route_markers $drc_report]
 if {[llength $markers]} {
