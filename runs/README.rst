@@ -489,6 +489,39 @@ The whole sign-off runs that were recorded by the command are in
      - \-
      - 152.928 x 507.060 die
      - top_backend.rst, section 22
+   * - route-top-26
+     - lomond_swz
+     - window stage with a 2 ps selection margin on route-top-24's ECO database, GDS, views, sign-off
+     - +5.9 (sign-off)
+     - 0.0
+     - -2.1 (sign-off, SS, a scan input)
+     - 0
+     - 0
+     - 19,870
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 23
+   * - route-top-27
+     - lomond_swz
+     - clock chains rebuilt around the partitions at the tree, route, ECO, window stage (trial, not signed off)
+     - -9.1 (ECO, extracted)
+     - -15.6
+     - -3.2 (ECO, extracted, SS)
+     - 0
+     - \-
+     - \-
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 23
+   * - route-top-28
+     - lomond_swz
+     - second window pass on route-top-26, GDS, views, sign-off
+     - +6.2 (sign-off)
+     - 0.0
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0
+     - 19,871
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 23
 
 2 Own checks on their bad inputs
 ================================

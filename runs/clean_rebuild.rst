@@ -77,3 +77,14 @@ free its cores for the top rebuilds of ``top_backend.rst``, section 21,
 whose changes would have replaced the flow it tested. Those changes were
 not kept, so the flow of 65a25ff has still been rebuilt from a clean
 checkout only as far as clean-1 shows. It gave no figure.
+
+3 Run clean-3 (stopped)
+=======================
+
+``make signoff THREADS=8`` was started in a fresh clone of commit 545128c
+(with the window stage's selection margin of ``top_backend.rst``, section
+23) and stopped about 50 minutes in, during the partition's detailed
+routing: with two window stages of the top routing at the same time, the
+machine's 47 GB did not hold three detailed routes, and the kernel ended
+one of the window runs (``top_backend.rst``, section 23.7). It gave no
+figure.

@@ -7,19 +7,19 @@ lomond_swz,bench_one_slice_gbps,64
 lomond_swz,bench_peak_from_ns,1126.5
 lomond_swz,bench_peak_to_ns,2979.5
 lomond_swz,bench_throughput_gbps,256
-lomond_swz,cell_area_um2,2838.61
+lomond_swz,cell_area_um2,2838.83
 lomond_swz,core_area_um2,76504.2
 lomond_swz,die_area_um2,77543.7
 lomond_swz,excepted_endpoints,324
 lomond_swz,exceptions,12
-lomond_swz,hold_slack_ns,-0.000104
+lomond_swz,hold_slack_ns,0.002319
 lomond_swz,max_delays_ns,1
 lomond_swz,period_ns,1
-lomond_swz,power_mw,456.036
-lomond_swz,setup_slack_ns,-0.000634
+lomond_swz,power_mw,456.038
+lomond_swz,setup_slack_ns,0.006181
 lomond_swz,synth_cells,8638
 lomond_swz,timed_endpoints,25008
-lomond_swz,wire_length_um,507554
+lomond_swz,wire_length_um,507564
 swz_part,bench_cycles,3066
 swz_part,bench_idle_from_ns,964.3
 swz_part,bench_idle_to_ns,3784.3

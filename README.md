@@ -12,7 +12,7 @@ and an APB3 port. The implementation is ASAP7, with 42 SRAM macros.
 ![swz_part routed](doc/images/swz_part_routed.png)
 
 The routed partition of run `route-part-10`, drawn by `scripts/layout_png.py`
-from its final DEF; the routed top of run `route-top-24` is
+from its final DEF; the routed top of run `route-top-28` is
 `doc/images/lomond_swz_routed.png`. Both pictures are generated files, made
 by the final stage (`make final`).
 
@@ -20,13 +20,12 @@ by the final stage (`make final`).
 
 The partition `swz_part` is **signed off**: run `route-part-10` gave
 SIGNOFF PASS with 27 checks. The block as a whole is **not signed off**:
-the top's run `route-top-24` gives SIGNOFF FAIL with 27 checks passed,
-slack missed by fractions of a picosecond and static IR open (a `tool:`
-row), and the own clock slew and flat timing checks miss. The figures
-below come from the runs `route-part-10` and `route-top-24` (`runs/`); the
-top's flow is that of commit 47113c5 (README and records of the following
-commit), on the RTL of commit 41b01b8. The fresh-clone run of `.ci/run` at
-commit 64e5318 passed its 14 steps in 11 minutes.
+the top's run `route-top-28` gives SIGNOFF OPEN: 28 checks pass and only
+static IR is open, as a `tool:` row; the own clock slew, flat timing and
+IR margin checks miss. The figures below come from the
+runs `route-part-10` and `route-top-28` (`runs/`); the top's flow is that
+of commit d40deb8, on the RTL of commit 41b01b8. The fresh-clone run of
+`.ci/run` at commit 64e5318 passed its 14 steps in 11 minutes.
 
 The partition (run `route-part-10`) passes every check of the command:
 worst setup +67.3 ps and hold +9.6 ps over every corner and mode, static IR drop
@@ -34,49 +33,49 @@ worst setup +67.3 ps and hold +9.6 ps over every corner and mode, static IR drop
 routing with no marker, DRC and LVS (`runs/partition_backend.rst`,
 sections 10 and 11).
 
-The top (run `route-top-24`, on route-part-10's views) is built on a denser
+The top (run `route-top-28`, on route-part-10's views) is built on a denser
 top grid (M5 pairs every 5.4 um, M7 pairs every 3.6 um) with the root
 gates' enable logic fenced by each partition, and closed after routing by
-a new stage, `window` (`flow/common/window.tcl`). That stage centres the
-macro pins that the input ports feed, and registers that miss, in their
-setup and hold windows: it gives a pin that lacks setup its own leg off a
-shared hold cell, steps hold cells down a ladder, sizes cells on the path,
-and moves a macro's or a register's clock by one trim buffer, judged pin by
-pin on sign-off's port references at both corners. On route-top-22, where
-sign-off had read -62.3 ps of setup and -6.9 ps of hold at the store's
-address pins, its ten moves took every store pin from the command port to
-+9.3 to +31.6 ps of setup and +7.0 to +18.8 ps of hold, and the fill
-level's port skew and setup within their limits. Sign-off of route-top-24
-then passes 27 checks (clocks, electrical, routing with no marker, DRC and
-LVS among them) and misses slack at two endpoints: setup -0.6 ps at SS
-(`fill_valid` to the fill level's bit 0) and hold -0.10 ps at SS (a scan
-input among the dispatch registers), neither of which the stage had
-selected (`runs/top_backend.rst`, section 22). Both stand in
-`signoff/pending`.
+the stage `window` (`flow/common/window.tcl`), which runs twice. It
+centres the macro pins that the input ports feed, and registers within
+2 ps of a miss, in their setup and hold windows: it gives a pin that lacks
+setup its own leg off a shared hold cell, steps hold cells down a ladder,
+sizes cells on the path, puts a delay cell in front of a register pin
+short of hold, and moves a macro's or a register's clock by one trim
+buffer, judged pin by pin on sign-off's port references at both corners.
+The second pass reads the first pass's routed and extracted database and
+takes what that route moved. Sign-off of route-top-28 meets every slack
+item: setup +6.2 ps at SS, hold +13.5 ps at SS, +8.0 ps at TT and +2.3 ps
+at FF in both modes, with clocks, electrical, routing with no marker, DRC
+and LVS passing (`runs/top_backend.rst`, section 23).
 
 Static IR drop: the command reads 4.26% and 3.66% against 1.8% at 456.0 mW,
 but it counts each SRAM macro at its kit model's power plus the
 requirements' figure (8.6 mW a bank against 3 mW), which the
-configuration cannot undo, so the item is a `tool:` row. The own check
-`make ir_spec`, with each macro at the requirements' figure, stands in and
-now passes on route-top-24: 1.73% (VDD) and 1.59% (VSS) at the top against
-its 1.8% share, and 2.74% and 2.61% over both levels at 1.25 times peak
-against 3% (sections 20 to 22).
+configuration cannot undo (tried again with signoff 1.6d: same figures),
+so the item is a `tool:` row. The own check `make ir_spec`, with each
+macro at the requirements' figure, stands in and passes on route-top-28:
+1.73% (VDD) and 1.59% (VSS) at the top against its 1.8% share, and 2.74%
+and 2.61% over both levels at 1.25 times peak against 3% (sections 20 to
+23). `make ir_margin`, which sums the command's own figures, misses
+(5.90% and 5.21%).
 
-Two own checks miss on route-top-24. `make clockslew` reads 249.0 ps and
-129.8 ps at two buffers of the top's tree against the SDC's 80 ps
-clock-path limit: two tree nets of this placement cross partition 1 and
-the cap from the east strip, and their slew is wire-bound (sign-off's
-clocks check reads the registers' clock pins, 38.4 ps at TT, and passes).
-A trial (route-top-25, stopped) gave such nets repeaters around the
-partitions, with trim buffers that gave back the wire's delay at SS, and
-left two store address pins short of hold (section 22). `make flat_timing` reads -15.4 ps of setup at SS on input paths
-to the fill level, since flat timing's mean clock arrival, which the port
-budgets follow, takes in the partitions' registers and lies 14.6 ps later
-than the top's own. Every open item stands in `signoff/pending` with its
-figure. The runs are recorded in `runs/` (`partition_backend.rst`,
-`top_backend.rst`, and the command's own record, `runs/signoff.csv`). RTL
-freeze is declared below.
+`make clockslew` misses on route-top-28 at two buffers of the top's tree,
+249.0 ps and 129.8 ps against the SDC's 80 ps clock-path limit (sign-off's
+clocks check reads the registers' clock pins and passes). The cause is
+known: `repair_clock_nets` laid chains of wire buffers straight across
+partition 1 and partition 0, the legalization moved them to the strips
+beside the partitions, and one hop of 122 um was routed along the channel
+on M2. A trial top (route-top-27) rebuilds such chains round the
+partitions after the tree and reads at most 72.6 ps on its routed tree,
+but moves the APB branch and the store's windows and is not closed; its
+flow is kept on the branch `trial/clock-chains` (section 23). `make
+flat_timing` reads -13.9 ps of setup at SS on 16 input paths, since flat
+timing's mean clock arrival, which the port budgets follow, takes in the
+partitions' registers and lies later than the top's own. Every open item
+stands in `signoff/pending` with its figure. The runs are recorded in
+`runs/` (`partition_backend.rst`, `top_backend.rst`, and the command's own
+record, `runs/signoff.csv`). RTL freeze is declared below.
 
 Each level's flow runs at a pinned thread count (7 for the partition, 8
 for the top; `Makefile`), since the placer's result depends on it. At
@@ -96,33 +95,33 @@ following table.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check of route-top-24, 41b01b8 | met on RTL |
+| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check of route-top-28, 41b01b8 | met on RTL |
 | Latency, read issue to row output | at most 10 cycles | 9 cycles for every op | bench `test=latency`, same | met on RTL |
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, same | met on RTL |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.3 ps; top -0.6 ps (`fill_valid` to the fill level's bit 0, 1 endpoint; every store pin met) | sign-off slack, route-part-10 and route-top-24 (47113c5) | partition met; top missed by 0.6 ps |
-| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.6 ps; top -0.10 ps at SS in both modes (a scan input among the dispatch registers, 1 endpoint), FF met | same | partition met; top missed by 0.10 ps |
-| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS; top 249.0 ps at SS at one tree buffer (`wire11745/A`) and 129.8 ps at another, every other tree pin within 80 ps (sign-off at the registers' clock pins, TT: 27.8 and 38.4 ps) | `make clockslew` and sign-off clocks, route-part-10 and route-top-24 | partition met; top missed (own check) |
-| Clock port skew | 50 ps | partition 19.2 ps; top 36.2 ps at SS | sign-off clocks, route-part-10 and route-top-24 | met |
-| SLVT share | at most 35% | partition 0.3%, top 0.9%, overall 0.4% | `make slvt_share`, route-part-10 and route-top-24 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.3 ps; top +6.2 ps (func), +688.6 ps (shift) | sign-off slack, route-part-10 and route-top-28 (d40deb8) | met |
+| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.6 ps; top +2.3 ps at FF, +13.5 ps at SS, +8.0 ps at TT, both modes | same | met |
+| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS; top 249.0 ps at SS at one tree buffer (`wire11745/A`) and 129.8 ps at another, every other tree pin within 80 ps (sign-off at the registers' clock pins, TT: 27.8 and 38.4 ps); trial route-top-27 72.6 ps at SS on its routed tree (not closed) | `make clockslew` and sign-off clocks, route-part-10 and route-top-28 | partition met; top missed (own check) |
+| Clock port skew | 50 ps | partition 19.2 ps; top 36.2 ps at SS, 47.0 ps at FF | sign-off clocks, route-part-10 and route-top-28 | met |
+| SLVT share | at most 35% | partition 0.3%, top 0.9%, overall 0.4% | `make slvt_share`, route-part-10 and route-top-28 | met |
 | Partition utilization | 46% placed | 45.90% placed | `make utilization`, route-part-10 | met |
-| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-24 | met |
+| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-28 | met |
 | Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
-| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized and 21,776 placed a partition, 8,638 synthesized at the top; routed, with tree, scan and repair cells, 25,026 a partition and 119,973 in the block | sign-off figures and `make slvt_share`, route-part-10 and route-top-24 | short as placed (listed in `signoff/pending`), no logic added |
-| Static IR at 1.25 x peak | at most 3% per rail | at the requirements' macro power: partition 0.457% VDD, 0.500% VSS (its 0.6% share met), top 1.73% VDD and 1.59% VSS (its 1.8% share met), summed at 1.25 x peak 2.74% and 2.61%; the command's ir, at 456.0 mW with each macro counted twice: top 4.26% and 3.66%, summed with the partition's 5.90% and 5.21% | `make ir_spec`, sign-off ir and `make ir_margin`, route-part-10 and route-top-24 | met by the stand-in check; the command's item open (`tool:` row) |
-| Idle standard-cell power | at most 15% of full load | 5.06% (5.56 mW idle, 109.8 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-10 and route-top-24 | met |
-| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-10 and route-top-24 | met |
-| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-24 | met |
-| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order`, route-part-10 and route-top-24 | met |
-| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run`; whole runs of route-part-10 and route-top-24 | met |
+| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized and 21,776 placed a partition, 8,638 synthesized at the top; routed, with tree, scan and repair cells, 25,026 a partition and 119,975 in the block | sign-off figures and `make slvt_share`, route-part-10 and route-top-28 | short as placed (listed in `signoff/pending`), no logic added |
+| Static IR at 1.25 x peak | at most 3% per rail | at the requirements' macro power: partition 0.457% VDD, 0.500% VSS (its 0.6% share met), top 1.73% VDD and 1.59% VSS (its 1.8% share met), summed at 1.25 x peak 2.74% and 2.61%; the command's ir, at 456.0 mW with each macro counted twice: top 4.26% and 3.66%, summed with the partition's 5.90% and 5.21% | `make ir_spec`, sign-off ir and `make ir_margin`, route-part-10 and route-top-28 | met by the stand-in check; the command's item open (`tool:` row) |
+| Idle standard-cell power | at most 15% of full load | 5.07% (5.56 mW idle, 109.8 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-10 and route-top-28 | met |
+| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,328 flops, all shift on the final netlists | `make scanshift`, route-part-10 and route-top-28 | met |
+| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-28 | met |
+| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order`, route-part-10 and route-top-28 | met |
+| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run`; whole runs of route-part-10 and route-top-28 | met |
 
 Timing, power and IR figures rest on typical-only views of the SRAM macros,
 and the top's on the partition's timing views, so they are estimates.
-Flat timing (`make flat_timing`, route-top-24 with route-part-10,
-parasitics stitched at the partition pins) reads -15.4 ps of setup at SS on
-22 input paths to the fill level, whose port budgets there follow a mean
-clock arrival that takes in the partitions' registers (14.6 ps later than
-the top's own), -0.1 ps of hold at SS on the scan input that the top's
-own run misses, and +2.2 ps of hold at FF; it stays open in
+Flat timing (`make flat_timing`, route-top-28 with route-part-10,
+parasitics stitched at the partition pins) reads -13.9 ps of setup at SS
+on 16 input paths (such as `scan_in[1]` to a register of `u_part_0`),
+whose port budgets there follow a mean clock arrival that takes in the
+partitions' registers, later than the top's own, and hold of +13.5 ps at
+SS and +2.3 ps at FF, as the top's own run; it stays open in
 `signoff/pending`.
 
 ## RTL freeze
