@@ -25,7 +25,8 @@ static IR is open, as a `tool:` row; the own clock slew, flat timing and
 IR margin checks miss. The figures below come from the
 runs `route-part-10` and `route-top-28` (`runs/`); the top's flow is that
 of commit d40deb8, on the RTL of commit 41b01b8. The fresh-clone run of
-`.ci/run` at commit 64e5318 passed its 14 steps in 11 minutes.
+`.ci/run` at commit d40deb8 passed its 14 steps in 11 minutes (the later
+commits change records only).
 
 The partition (run `route-part-10`) passes every check of the command:
 worst setup +67.3 ps and hold +9.6 ps over every corner and mode, static IR drop
