@@ -212,3 +212,20 @@ on these paths in four steps:
   +0.1 to +3.0 ps in route-top-19, with buffers that drive a macro pin left
   alone so that no net ending on a macro pin is routed again.
 
+
+3.6 Open: long wire buffers and the routed balance
+--------------------------------------------------
+
+The wire repair after the tree (``repair_clock_nets``) buffers a long
+clock wire along its straight line, and where that line crosses a
+partition the legalization moves its buffers to the strips beside it. In
+route-top-24 and route-top-28 one such hop of 122 um was routed on M2 and
+left 249.0 ps of slew at a buffer input, over the 80 ps limit
+(``make clockslew``). Rebuilding those chains along a path round the
+partition, a BUFx12f at most every 40 um, met the limit on the routed
+trees of two trials (72.6 and 84.3 ps at SS), but their branches came out
+of routing 40 to 65 ps away from the placement estimates that the latency
+trim balanced them on, and a uniform scale on the clock wires' estimate
+did not take that out (``runs/top_backend.rst``, sections 23 and 24). The
+rebuild is kept on the branch ``trial/clock-chains``; balancing the tree
+on global-route parasitics is the planned change.

@@ -522,6 +522,28 @@ The whole sign-off runs that were recorded by the command are in
      - 19,871
      - 152.928 x 507.060 die
      - top_backend.rst, section 23
+   * - clean-4
+     - both
+     - partition to views and its sign-off; top stopped in detailed route (make signoff, fresh clone of df9c77c)
+     - partition +68.8 (sign-off)
+     - \-
+     - partition +9.3 (sign-off)
+     - 0
+     - 0
+     - 25,015 a partition
+     - 152.928 x 507.060 die
+     - clean_rebuild.rst, section 4
+   * - route-top-29
+     - lomond_swz
+     - clock chains rebuilt, clock wire estimate scaled, route, ECO (trial, stopped after the ECO)
+     - -151.2 (ECO, extracted)
+     - -1,802.6
+     - -14.3 (ECO, extracted, FF)
+     - 0
+     - \-
+     - \-
+     - 152.928 x 507.060 die
+     - top_backend.rst, section 24
 
 2 Own checks on their bad inputs
 ================================

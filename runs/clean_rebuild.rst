@@ -88,3 +88,23 @@ routing: with two window stages of the top routing at the same time, the
 machine's 47 GB did not hold three detailed routes, and the kernel ended
 one of the window runs (``top_backend.rst``, section 23.7). It gave no
 figure.
+
+4 Run clean-4 (top stopped)
+===========================
+
+``make signoff THREADS=8`` was started at 10:53 in a fresh clone of commit
+df9c77c with an empty ``build/`` folder. The partition went from synthesis
+to its views in 78 minutes (detailed routing 45 minutes, ECO 21 minutes),
+with the top's trial route-top-29 running beside it. Its stages up to
+placement gave route-part-10's placement byte for byte, and its tree
+stage did not (the mirroring of section 1). The top was stopped at 12:37
+in its detailed routing, 105 minutes in, to give route-top-29 the cores
+(``top_backend.rst``, section 24); its tree stage had read -4.0 ps of
+setup and -55.0 ps of hold after repair on placement estimates.
+
+``signoff run signoff/swz_part.toml`` on the rebuilt partition, in the
+clone, gave SIGNOFF PASS with 28 checks: setup +68.8 ps and hold +9.3 ps,
+port skew 19.9 ps, clock slew 28.0 ps at TT, static IR 0.497%, 90.0 mW,
+25,015 cells, 0 router markers, the same figures as clean-1's partition. So the
+partition's flow of df9c77c repeats from a clean checkout; the top's, with
+the window stage's two passes, has not yet been rebuilt so.

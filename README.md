@@ -26,7 +26,8 @@ IR margin checks miss. The figures below come from the
 runs `route-part-10` and `route-top-28` (`runs/`); the top's flow is that
 of commit d40deb8, on the RTL of commit 41b01b8. The fresh-clone run of
 `.ci/run` at commit d40deb8 passed its 14 steps in 11 minutes (the later
-commits change records only).
+commits change records only). The sign-off's IR item was tried again on
+route-top-28 with signoff 1.6d and read the same figures.
 
 The partition (run `route-part-10`) passes every check of the command:
 worst setup +67.3 ps and hold +9.6 ps over every corner and mode, static IR drop
@@ -70,10 +71,19 @@ beside the partitions, and one hop of 122 um was routed along the channel
 on M2. A trial top (route-top-27) rebuilds such chains round the
 partitions after the tree and reads at most 72.6 ps on its routed tree,
 but moves the APB branch and the store's windows and is not closed; its
-flow is kept on the branch `trial/clock-chains` (section 23). `make
-flat_timing` reads -13.9 ps of setup at SS on 16 input paths, since flat
-timing's mean clock arrival, which the port budgets follow, takes in the
-partitions' registers and lies later than the top's own. Every open item
+flow is kept on the branch `trial/clock-chains` (section 23). A second
+trial, route-top-29, with the tree's clock wire estimate scaled to
+extraction, matched the routed mean but spread the routed branches from
+-136 to +100 ps round it and missed setup by 151 ps after its ECO, so it
+was stopped and the scale was not kept (section 24.5); the branches of
+both trials come out of routing 40 to 65 ps away from their placement
+estimates, and trimming the tree on global-route parasitics is the next
+step. `make flat_timing` reads -13.9 ps of setup at SS on 16 input paths,
+since flat timing's mean clock arrival, which the port budgets follow,
+takes in the partitions' registers and lies later than the top's own: the
+partitions' registers come 12.3 ps after the top's on average, and the
+same flat session timed against sign-off's own reference pins reads
++0.03 ps of setup and +13.5 ps of hold at SS (section 24.6). Every open item
 stands in `signoff/pending` with its figure. The runs are recorded in
 `runs/` (`partition_backend.rst`, `top_backend.rst`, and the command's own
 record, `runs/signoff.csv`). RTL freeze is declared below.
@@ -89,7 +99,11 @@ route-part-10's. `make signoff` in a fresh clone of 7d7ac72 (run clean-1,
 every check: the rebuilt partition gave SIGNOFF PASS again (+68.8 ps setup,
 +9.3 ps hold), but the top, placed afresh on its views, missed setup by
 72.1 ps (partition 3's gate enable) and hold by 27.3 ps (the store's
-address), so the top's closure does not yet repeat from a clean checkout.
+address), so the top's closure does not yet repeat from a clean checkout. A
+fresh clone of df9c77c (run clean-4) rebuilt the partition to its views
+in 78 minutes and gave SIGNOFF PASS again with the same figures (+68.8 ps,
++9.3 ps); its top was stopped in detailed routing to free the cores for
+route-top-29 (`runs/clean_rebuild.rst`, section 4).
 
 The targets of the requirements are compared with the measured results in the
 following table.
@@ -101,7 +115,7 @@ following table.
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, same | met on RTL |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.3 ps; top +6.2 ps (func), +688.6 ps (shift) | sign-off slack, route-part-10 and route-top-28 (d40deb8) | met |
 | Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.6 ps; top +2.3 ps at FF, +13.5 ps at SS, +8.0 ps at TT, both modes | same | met |
-| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS; top 249.0 ps at SS at one tree buffer (`wire11745/A`) and 129.8 ps at another, every other tree pin within 80 ps (sign-off at the registers' clock pins, TT: 27.8 and 38.4 ps); trial route-top-27 72.6 ps at SS on its routed tree (not closed) | `make clockslew` and sign-off clocks, route-part-10 and route-top-28 | partition met; top missed (own check) |
+| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS; top 249.0 ps at SS at one tree buffer (`wire11745/A`) and 129.8 ps at another, every other tree pin within 80 ps (sign-off at the registers' clock pins, TT: 27.8 and 38.4 ps); trials route-top-27 and route-top-29 72.6 and 84.3 ps at SS on their routed trees (not closed) | `make clockslew` and sign-off clocks, route-part-10 and route-top-28 | partition met; top missed (own check) |
 | Clock port skew | 50 ps | partition 19.2 ps; top 36.2 ps at SS, 47.0 ps at FF | sign-off clocks, route-part-10 and route-top-28 | met |
 | SLVT share | at most 35% | partition 0.3%, top 0.9%, overall 0.4% | `make slvt_share`, route-part-10 and route-top-28 | met |
 | Partition utilization | 46% placed | 45.90% placed | `make utilization`, route-part-10 | met |
@@ -122,7 +136,9 @@ parasitics stitched at the partition pins) reads -13.9 ps of setup at SS
 on 16 input paths (such as `scan_in[1]` to a register of `u_part_0`),
 whose port budgets there follow a mean clock arrival that takes in the
 partitions' registers, later than the top's own, and hold of +13.5 ps at
-SS and +2.3 ps at FF, as the top's own run; it stays open in
+SS and +2.3 ps at FF, as the top's own run; against sign-off's own
+reference pins the same flat session reads +0.03 ps of setup at SS
+(`runs/top_backend.rst`, section 24.6). It stays open in
 `signoff/pending`.
 
 ## RTL freeze
