@@ -227,5 +227,7 @@ trees of two trials (72.6 and 84.3 ps at SS), but their branches came out
 of routing 40 to 65 ps away from the placement estimates that the latency
 trim balanced them on, and a uniform scale on the clock wires' estimate
 did not take that out (``runs/top_backend.rst``, sections 23 and 24). The
-rebuild is kept on the branch ``trial/clock-chains``; balancing the tree
-on global-route parasitics is the planned change.
+rebuild is kept on the branch ``trial/clock-chains``. Global-route
+parasitics take only about a quarter of the branches' error out (section
+24.7 there), so balancing the tree on its own detailed route is the
+planned change.

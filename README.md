@@ -77,8 +77,9 @@ extraction, matched the routed mean but spread the routed branches from
 -136 to +100 ps round it and missed setup by 151 ps after its ECO, so it
 was stopped and the scale was not kept (section 24.5); the branches of
 both trials come out of routing 40 to 65 ps away from their placement
-estimates, and trimming the tree on global-route parasitics is the next
-step. `make flat_timing` reads -13.9 ps of setup at SS on 16 input paths,
+estimates, global-route parasitics take only about a quarter of that
+out (section 24.7), and balancing the tree on its own detailed route is
+the next step. `make flat_timing` reads -13.9 ps of setup at SS on 16 input paths,
 since flat timing's mean clock arrival, which the port budgets follow,
 takes in the partitions' registers and lies later than the top's own: the
 partitions' registers come 12.3 ps after the top's on average, and the
