@@ -536,9 +536,9 @@ The whole sign-off runs that were recorded by the command are in
    * - route-top-29
      - lomond_swz
      - clock chains rebuilt, clock wire estimate scaled, route, ECO (trial, stopped after the ECO)
-     - -151.2 (ECO, extracted)
-     - -1,802.6
-     - -14.3 (ECO, extracted, FF)
+     - -105.0 (ECO, extracted)
+     - -994.8
+     - +0.2 (ECO, extracted, FF)
      - 0
      - \-
      - \-

@@ -25,7 +25,7 @@ static IR is open, as a `tool:` row; the own clock slew, flat timing and
 IR margin checks miss. The figures below come from the
 runs `route-part-10` and `route-top-28` (`runs/`); the top's flow is that
 of commit d40deb8, on the RTL of commit 41b01b8. The fresh-clone run of
-`.ci/run` at commit d40deb8 passed its 14 steps in 11 minutes (the later
+`.ci/run` at commit 666d5a5 passed its 14 steps in 11 minutes (the later
 commits change records only). The sign-off's IR item was tried again on
 route-top-28 with signoff 1.6d and read the same figures.
 
@@ -74,7 +74,7 @@ but moves the APB branch and the store's windows and is not closed; its
 flow is kept on the branch `trial/clock-chains` (section 23). A second
 trial, route-top-29, with the tree's clock wire estimate scaled to
 extraction, matched the routed mean but spread the routed branches from
--136 to +100 ps round it and missed setup by 151 ps after its ECO, so it
+-136 to +100 ps round it and missed setup by 105 ps after its ECO, so it
 was stopped and the scale was not kept (section 24.5); the branches of
 both trials come out of routing 40 to 65 ps away from their placement
 estimates, global-route parasitics take only about a quarter of that
