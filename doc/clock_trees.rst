@@ -229,5 +229,14 @@ trim balanced them on, and a uniform scale on the clock wires' estimate
 did not take that out (``runs/top_backend.rst``, sections 23 and 24). The
 rebuild is kept on the branch ``trial/clock-chains``. Global-route
 parasitics take only about a quarter of the branches' error out (section
-24.7 there), so balancing the tree on its own detailed route is the
-planned change.
+24.7 there), so the trial route-top-30 balances the tree's groups again
+in the ECO, on the routed and extracted parasitics: a group takes BUFx4
+trims when early or gives back the tree stage's trims when late, the
+count chosen to make the larger of its SS and FF errors least (24 and
+14 ps a trim). Its routed groups went from -59 to +41 ps (fifth to 95th
+percentile) to -10 to +18 ps round the mean, the four partitions from
+-41 to +30 ps to -8 to +17 ps, and its final tree meets the 80 ps limit
+(72.8 ps at SS). The run is not signed off: two of the store's address
+bits left its ECO with setup and hold windows too narrow to close, and
+one port register went over its skew limit (section 25 there). The
+balance is kept on the branch ``trial/balance``.

@@ -544,6 +544,17 @@ The whole sign-off runs that were recorded by the command are in
      - \-
      - 152.928 x 507.060 die
      - top_backend.rst, section 24
+   * - route-top-30
+     - lomond_swz
+     - route-top-27's route, tree groups balanced in the ECO on extracted parasitics, two window passes, final, views, sign-off (trial, SIGNOFF FAIL)
+     - -11.7
+     - -11.9
+     - -7.1 (FF)
+     - 0
+     - 2
+     - 20,453
+     - 2,902.2 cells
+     - top_backend.rst, section 25
 
 2 Own checks on their bad inputs
 ================================
