@@ -83,8 +83,8 @@ groups again in the ECO on the routed, extracted parasitics: its groups,
 APB registers and partitions stand within about 10 to 20 ps of the mean
 at both corners, and its final layout passes `make clockslew` (72.8 ps at
 SS), but sign-off fails on the store's address pins (setup -11.7 ps on
-two, hold -7.1 ps at FF on ten; two address bits left its ECO with
-windows too narrow to close), on one port register's skew (63.0 ps against 50 ps) and on two
+two, hold -7.1 ps at FF on ten; two address bits left its ECO behind hold
+cells that its hold repair shared with sequencer registers), on one port register's skew (63.0 ps against 50 ps) and on two
 routing markers; its flow is on the branch `trial/balance` (section 25). `make flat_timing` reads -13.9 ps of setup at SS on 16 input paths,
 since flat timing's mean clock arrival, which the port budgets follow,
 takes in the partitions' registers and lies later than the top's own: the
