@@ -239,4 +239,10 @@ percentile) to -10 to +18 ps round the mean, the four partitions from
 (72.8 ps at SS). The run is not signed off: two of the store's address
 bits left its ECO with setup and hold windows too narrow to close, and
 one port register went over its skew limit (section 25 there). The
-balance is kept on the branch ``trial/balance``.
+balance is kept on the branch ``trial/balance``. In the trial route-top-31
+the balance moves a group only as far as its launched (later) or captured
+(earlier) setup paths keep 10 ps at SS on the routed parasitics, which
+held two groups of the sequencer; sign-off's port skew then read 40.3 ps
+against 50 ps, and the routed tree again met the 80 ps limit (72.8 ps at
+SS). That run misses only at the store's input pins (section 26 there);
+its flow is on the branch ``trial/balance2``.

@@ -555,6 +555,17 @@ The whole sign-off runs that were recorded by the command are in
      - 20,453
      - 2,902.2 cells
      - top_backend.rst, section 25
+   * - route-top-31
+     - lomond_swz
+     - route-top-30's route; register legs off the store's input nets and a setup guard on the balance in the ECO, skew limit on the window moves, two window passes, patch keep-out, final, views, sign-off (trial, SIGNOFF FAIL on the store's windows)
+     - -15.3 (sign-off)
+     - -40.3
+     - -10.7 (sign-off, FF)
+     - 0
+     - 0
+     - 20,368
+     - 2,893.6 cells
+     - top_backend.rst, section 26
 
 2 Own checks on their bad inputs
 ================================

@@ -27,7 +27,7 @@ runs `route-part-10` and `route-top-28` (`runs/`); the top's flow is that
 of commit d40deb8, on the RTL of commit 41b01b8. The fresh-clone run of
 `.ci/run` at commit 9258504 passed its 14 steps in 7 minutes (the later
 commits change records only). The sign-off's IR item was tried again on
-route-top-28 with signoff 1.6d, twice, and read the same figures.
+route-top-28 with signoff 1.6d, three times, and read the same figures.
 
 The partition (run `route-part-10`) passes every check of the command:
 worst setup +67.3 ps and hold +9.6 ps over every corner and mode, static IR drop
@@ -85,7 +85,18 @@ at both corners, and its final layout passes `make clockslew` (72.8 ps at
 SS), but sign-off fails on the store's address pins (setup -11.7 ps on
 two, hold -7.1 ps at FF on ten; two address bits left its ECO behind hold
 cells that its hold repair shared with sequencer registers), on one port register's skew (63.0 ps against 50 ps) and on two
-routing markers; its flow is on the branch `trial/balance` (section 25). `make flat_timing` reads -13.9 ps of setup at SS on 16 input paths,
+routing markers; its flow is on the branch `trial/balance` (section 25).
+A fourth trial, route-top-31 on the same tree, gives the sequencer's
+command registers their own legs off the store's input nets before the
+ECO's hold repair, keeps the balance from spending setup (a 10 ps guard)
+and the window stage's clock moves within the port skew goal, and keeps
+the patch stage's reroute off a macro's edge: its sign-off passes every
+check but slack, which misses only at the store's input pins (setup
+-15.3 ps on 6, hold -10.7 ps at FF on 7), and the IR `tool:` row, with
+port skew 40.3 ps and no routing marker, and it passes `make clockslew`
+(72.8 ps at SS); the pins of `u_store.u_ram_1` need its one clock moved
+both ways, so the run is not signed off; its flow is on the branch
+`trial/balance2` (section 26). `make flat_timing` reads -13.9 ps of setup at SS on 16 input paths,
 since flat timing's mean clock arrival, which the port budgets follow,
 takes in the partitions' registers and lies later than the top's own: the
 partitions' registers come 12.3 ps after the top's on average, and the
@@ -122,7 +133,7 @@ following table.
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, same | met on RTL |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.3 ps; top +6.2 ps (func), +688.6 ps (shift) | sign-off slack, route-part-10 and route-top-28 (d40deb8) | met |
 | Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.6 ps; top +2.3 ps at FF, +13.5 ps at SS, +8.0 ps at TT, both modes | same | met |
-| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS; top 249.0 ps at SS at one tree buffer (`wire11745/A`) and 129.8 ps at another, every other tree pin within 80 ps (sign-off at the registers' clock pins, TT: 27.8 and 38.4 ps); trials route-top-27 and route-top-29 72.6 and 84.3 ps at SS on their routed trees (not closed); trial route-top-30 passes on its final layout, 72.8 ps at SS (not signed off) | `make clockslew` and sign-off clocks, route-part-10 and route-top-28 | partition met; top missed (own check) |
+| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS; top 249.0 ps at SS at one tree buffer (`wire11745/A`) and 129.8 ps at another, every other tree pin within 80 ps (sign-off at the registers' clock pins, TT: 27.8 and 38.4 ps); trials route-top-27 and route-top-29 72.6 and 84.3 ps at SS on their routed trees (not closed); trials route-top-30 and route-top-31 pass on their final layouts, 72.8 ps at SS (not signed off) | `make clockslew` and sign-off clocks, route-part-10 and route-top-28 | partition met; top missed (own check) |
 | Clock port skew | 50 ps | partition 19.2 ps; top 36.2 ps at SS, 47.0 ps at FF | sign-off clocks, route-part-10 and route-top-28 | met |
 | SLVT share | at most 35% | partition 0.3%, top 0.9%, overall 0.4% | `make slvt_share`, route-part-10 and route-top-28 | met |
 | Partition utilization | 46% placed | 45.90% placed | `make utilization`, route-part-10 | met |
