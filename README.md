@@ -25,7 +25,7 @@ static IR is open, as a `tool:` row; the own clock slew, flat timing and
 IR margin checks miss. The figures below come from the
 runs `route-part-10` and `route-top-28` (`runs/`); the top's flow is that
 of commit d40deb8, on the RTL of commit 41b01b8. The fresh-clone run of
-`.ci/run` at commit 9258504 passed its 14 steps in 7 minutes (the later
+`.ci/run` at commit 04dd404 passed its 14 steps in 6 minutes (the later
 commits change records only). The sign-off's IR item was tried again on
 route-top-28 with signoff 1.6d, three times, and read the same figures.
 
