@@ -534,6 +534,10 @@ proc insert_cell {source pin master} {
   set load [iterm_of $pin]
   set old  [$load getNet]
   lassign [[$load getInst] getLocation] x y
+  # A macro's pin may lie far from its origin: the cell goes beside the pin.
+  if {[[[$load getInst] getMaster] isBlock]} {
+    lassign [$load getAvgXY] ok x y
+  }
   set name ${::window_tag}_cell_$::leg_count
   set net  [odb::dbNet_create $::block ${name}_net]
   if {[$old getSigType] eq "CLOCK"} {
@@ -558,7 +562,25 @@ proc move_cells {move} {
     swap { return [list $a] }
     trim  { return [list $b] }
     leg   { return [list $a [pin_instance $b]] }
-    delay { return [list [pin_instance $a]] }
+    delay {
+      # In front of a macro pin, the cell whose net it joins is judged in
+      # the macro's place, whose outputs the cell does not reach.
+      set owner [pin_instance $a]
+      if {![is_register $owner] && ![string match */CLK $a]} {
+        foreach iterm [[[iterm_of $a] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set name [[$iterm getInst] getName]
+            set cells [get_cells -quiet $name]
+            if {![llength $cells]} {
+              set cells [get_cells -quiet [string map {\\ ""} $name]]
+            }
+            return [expr {[llength $cells] ? [list [get_full_name $cells]] : [list]}]
+          }
+        }
+        return [list]
+      }
+      return [list $owner]
+    }
   }
 }
 
@@ -663,10 +685,29 @@ proc moves_for {name} {
     if {$trim ne ""} {
       lappend moves [list trim $trim $owner]
     }
-    if {[is_register $owner]} {
-      regexp {_(ASAP7_75t_\w+)$} [master_of $owner] -> suffix
-      foreach base $::window_leg_cells {
-        lappend moves [list delay $name ${base}_$suffix]
+    # A delay cell in front of the pin, and a hold cell that drives only
+    # the worst FF hold path one rung slower. In route-top-27 the ECO left
+    # u_store.u_ram_1's address pins 5 to 21 ps short of hold with 16 to
+    # 62 ps of setup, and its clock had one trim buffer to give.
+    set suffix L
+    regexp {_ASAP7_75t_(\w+)$} [master_of $owner] -> suffix
+    foreach base $::window_leg_cells {
+      lappend moves [list delay $name ${base}_ASAP7_75t_$suffix]
+    }
+    set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner ff] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set full [get_full_name $pin]
+      set cell [string range $full 0 [expr {[string last / $full] - 1}]]
+      set master [master_of $cell]
+      if {[string match HB* $master] && [llength [[net_of $cell Y] getITerms]] == 2} {
+        set slower [ladder_step $master 1]
+        if {$slower ne ""} {
+          lappend moves [list swap $cell $slower]
+        }
       }
     }
     return $moves

@@ -187,6 +187,8 @@ proc after_clock_tree {} {
   detailed_placement
   repair_clock_nets -max_wire_length $::clock_wire_limit
   detailed_placement
+  rebuffer_crossing_chains
+  detailed_placement
   trim_latencies
   size_clock_drivers
 
@@ -199,6 +201,237 @@ proc after_clock_tree {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
   repair_design
+}
+
+# -----------------------------------------------------------------------------
+# Clock wires across the partitions
+# -----------------------------------------------------------------------------
+# repair_clock_nets buffers a long clock wire along its straight line, and
+# the legalization then moves each buffer that fell on a partition to the
+# nearest strip, east or west. In route-top-24 the chain from
+# clkbuf_1_1_1_clk, at the east end of the channel below partition 1, ran
+# up the east strip and then crossed to the west strip (wire11746 to
+# wire11745, 122 um apart); the router took that net down to the channel
+# and along it on M2 for 113 um, and its load read 249 ps of slew at SS, TT
+# and FF alike, against the SDC's 80 ps clock-path limit (make clockslew).
+# Two more nets from the west strip over partition 0 to the cap read 130
+# and 80 ps.
+#
+# Each clock net with one load whose straight line from driver to load
+# crosses a partition or macro is therefore taken out with the whole chain
+# of one-load wire buffers (wire*, max_length*) that it belongs to, and the
+# chain's head is buffered again to the chain's last loads along the path
+# around that block: down or up to the channel beside it, along the channel
+# and back (whichever is shorter), a buffer (detour_buffer) at most every
+# clock_wire_limit um. The latency trim that follows balances the result.
+set detour_buffer BUFx12f_ASAP7_75t_L
+set detour_clear  1.5
+
+proc block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  return $boxes
+}
+
+# The first block whose inside the straight line between two points meets,
+# sampled every half micron; empty where none
+proc block_across {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set steps [expr {max(2, int((abs($x1 - $x0) + abs($y1 - $y0)) / (0.5 * $dbu)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    foreach box $::detour_boxes {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return $box
+      }
+    }
+  }
+  return ""
+}
+
+# Points of the path around a block from (x0 y0) to (x1 y1)
+proc detour_path {box x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set clear [expr {round($::detour_clear * $dbu)}]
+  set best {}
+  set best_length 0
+  foreach yc [list [expr {[$box yMin] - $clear}] [expr {[$box yMax] + $clear}]] {
+    set path [list [list $x0 $y0] [list $x0 $yc] [list $x1 $yc] [list $x1 $y1]]
+    set length [path_length $path]
+    if {$best eq "" || $length < $best_length} {
+      set best $path
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+proc path_length {path} {
+  set length 0
+  for {set at 1} {$at < [llength $path]} {incr at} {
+    lassign [lindex $path [expr {$at - 1}]] xa ya
+    lassign [lindex $path $at] xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $length
+}
+
+proc path_point {path distance} {
+  for {set at 1} {$at < [llength $path]} {incr at} {
+    lassign [lindex $path [expr {$at - 1}]] xa ya
+    lassign [lindex $path $at] xb yb
+    set step [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$distance <= $step || $at == [llength $path] - 1} {
+      set part [expr {$step > 0 ? min(1.0, $distance / double($step)) : 0.0}]
+      return [list [expr {round($xa + ($xb - $xa) * $part)}] [expr {round($ya + ($yb - $ya) * $part)}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A buffer that repair_clock_nets or repair_design put on a long wire
+proc is_wire_buffer {inst} {
+  return [expr {[regexp {^(wire|max_length)[0-9]+$} [$inst getName]]
+                && [regexp {^BUF} [[$inst getMaster] getName]]}]
+}
+
+proc rebuffer_crossing_chains {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set ::detour_boxes [block_boxes]
+  set limit [expr {$::clock_wire_limit * $dbu}]
+  set done 0
+  set placed 0
+  # Found again after each chain, since a chain's nets leave the database
+  for {set turn 0} {$turn < 50} {incr turn} {
+    set crossing ""
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+      }
+      set driver [net_driver $net]
+      set loads  [net_loads $net]
+      if {$driver eq "" || [llength $loads] != 1} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok x0 y0
+      lassign [[lindex $loads 0] getAvgXY] ok x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $limit && [block_across $x0 $y0 $x1 $y1] ne ""} {
+        set crossing $net
+        break
+      }
+    }
+    if {$crossing eq ""} {
+      break
+    }
+    # Up to the head: the first driver that is no one-load wire buffer
+    set head $crossing
+    while 1 {
+      set inst [[net_driver $head] getInst]
+      if {![is_wire_buffer $inst]} {
+        break
+      }
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [llength [net_loads $input]] != 1} {
+        break
+      }
+      set head $input
+    }
+    # Down to the tail: through one-load wire buffers
+    set chain {}
+    set tail $head
+    while 1 {
+      set loads [net_loads $tail]
+      if {[llength $loads] != 1 || ![is_wire_buffer [[lindex $loads 0] getInst]]} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      lappend chain $inst
+      set tail [[$inst findITerm Y] getNet]
+    }
+    set driver [net_driver $head]
+    set sinks  [net_loads $tail]
+    lassign [$driver getAvgXY] ok x0 y0
+    # The tail's loads at their mean place
+    set sx 0
+    set sy 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x1 [expr {round($sx / double([llength $sinks]))}]
+    set y1 [expr {round($sy / double([llength $sinks]))}]
+    set name [$crossing getName]
+    set box [block_across $x0 $y0 $x1 $y1]
+
+    # The chain comes out: its loads move to the head net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $head
+    }
+    foreach inst $chain {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && $output ne $head} {
+        odb::dbNet_destroy $output
+      }
+    }
+
+    # Buffers along the path, at most the wire limit apart
+    if {$box eq ""} {
+      set path [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+    } else {
+      set path [detour_path $box $x0 $y0 $x1 $y1]
+    }
+    set length [path_length $path]
+    set count [expr {max(0, int(ceil($length / double($limit))) - 1)}]
+    set source $head
+    for {set step 1} {$step <= $count} {incr step} {
+      lassign [path_point $path [expr {$length * $step / double($count + 1)}]] x y
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::detour_buffer] detour_${done}_$step]
+      set net [odb::dbNet_create $block detour_${done}_${step}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set source $net
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $source
+    }
+    utl::info FLW 170 [format "Clock net %s crossed a block: a chain of %d wire buffers from %s taken out, %d buffers placed along %.1f um around it." \
+      $name [llength $chain] [[$driver getInst] getName] $count [expr {$length / double($dbu)}]]
+    incr done
+    incr placed $count
+  }
+  utl::info FLW 171 "Clock chains across blocks: $done rebuilt with $placed buffers."
 }
 
 # -----------------------------------------------------------------------------
