@@ -526,6 +526,13 @@ proc apply_move {move} {
       # a: load pin (inst/term), b: master put in front of it
       return [insert_cell [[iterm_of $a] getNet] $a $b]
     }
+    clockdelay {
+      # a: register, b: buffer in front of its clock pin, c: hold cell in
+      # front of its scan input, which the later clock would leave short
+      set cells [insert_cell [[iterm_of $a/CLK] getNet] $a/CLK $b]
+      lappend cells {*}[insert_cell [[iterm_of $a/SI] getNet] $a/SI $c]
+      return $cells
+    }
   }
 }
 
@@ -561,6 +568,7 @@ proc move_cells {move} {
   switch $kind {
     swap { return [list $a] }
     trim  { return [list $b] }
+    clockdelay { return [list $a] }
     leg   { return [list $a [pin_instance $b]] }
     delay {
       # In front of a macro pin, the cell whose net it joins is judged in
@@ -598,15 +606,24 @@ proc undo_move {move} {
       }
     }
     leg - delay {
-      set name ${::window_tag}_cell_[expr {$::leg_count - 1}]
-      lassign [dict get $::undo_state $name] load old net
-      $load disconnect
-      $load connect $old
-      odb::dbInst_destroy [db_inst $name]
-      odb::dbNet_destroy $net
-      incr ::leg_count -1
+      undo_last_cell
+    }
+    clockdelay {
+      undo_last_cell
+      undo_last_cell
     }
   }
+}
+
+# Takes out the last cell that insert_cell put in
+proc undo_last_cell {} {
+  set name ${::window_tag}_cell_[expr {$::leg_count - 1}]
+  lassign [dict get $::undo_state $name] load old net
+  $load disconnect
+  $load connect $old
+  odb::dbInst_destroy [db_inst $name]
+  odb::dbNet_destroy $net
+  incr ::leg_count -1
 }
 
 # A trim buffer to drop from a macro's or a register's clock: the last
@@ -678,6 +695,15 @@ proc moves_for {name} {
       lappend moves [list trim $trim $owner]
     } elseif {$offset < 0} {
       lappend moves [list delay $owner/CLK $::window_clock_buffer]
+      # The same with a hold cell on the scan input. In route-top-27 the
+      # clock buffer alone would have brought the APB registers 55 ps
+      # before the mean at SS within the skew goal, but left their scan
+      # inputs, 17 ps over hold at FF, under the side goal, and was refused.
+      if {[[db_inst $owner] findITerm SI] ne "NULL"} {
+        set suffix L
+        regexp {_ASAP7_75t_(\w+)$} [master_of $owner] -> suffix
+        lappend moves [list clockdelay $owner $::window_clock_buffer HB1xp67_ASAP7_75t_$suffix]
+      }
     }
     return $moves
   }
