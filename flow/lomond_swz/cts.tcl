@@ -8,35 +8,6 @@
 # and the skew fell to 120 ps.
 set clock_wire_layers {M4 M5}
 
-# The estimate of a clock wire is scaled to what extraction reads. In the
-# routed and extracted tree of route-top-27, the clock nets whose wire
-# capacitance was estimated above 5 fF (M4 and M5 average) had 1.31 times
-# as much once routed (1.24 times above 2 fF; median 1.15, tenth and
-# ninetieth percentiles 0.85 and 1.73), and the branches behind the weak
-# wire buffers came up to 67 ps later than estimated while the APB branch
-# came 7 ps later, so the APB registers stood 55 ps before the routed mean
-# at SS against the 50 ps port skew limit. The tree is built, trimmed and
-# sized on the platform's M4 (horizontal) and M5 (vertical) values with
-# their capacitance times clock_wire_cap_scale.
-set clock_wire_cap_scale 1.31
-
-proc scaled_clock_wire_rc {} {
-  set channel [open $::platform_dir/setRC.tcl]
-  set text [read $channel]
-  close $channel
-  set tech [[ord::get_db] getTech]
-  set args {}
-  foreach name $::clock_wire_layers {
-    if {![regexp "set_layer_rc -layer $name -resistance (\\S+) -capacitance (\\S+)" $text -> res cap]} {
-      utl::error FLW 171 "No RC of layer $name in the platform's setRC.tcl"
-    }
-    set side [expr {[[$tech findLayer $name] getDirection] eq "HORIZONTAL" ? "h" : "v"}]
-    lappend args -${side}_resistance $res -${side}_capacitance [expr {$cap * $::clock_wire_cap_scale}]
-  }
-  set_wire_rc -clock {*}$args
-  utl::info FLW 172 "Clock wire estimate: $args"
-}
-
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_tree_options {}
@@ -174,7 +145,6 @@ proc hang_macro_clocks {} {
 # Liberty view, and the tree holds the registers back to match. The gates
 # go back in front of the pins afterwards, on the net that reached each pin.
 proc before_clock_tree {} {
-  scaled_clock_wire_rc
   detach_macro_clocks
   set ::root_gates {}
   foreach inst [[ord::get_db_block] getInsts] {
