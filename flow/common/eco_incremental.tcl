@@ -13,6 +13,7 @@ source $::env(FLOW_DIR)/common/backend_timing.tcl
 source $::env(FLOW_DIR)/common/backend_checks.tcl
 source $::env(FLOW_DIR)/common/backend_route.tcl
 source $::env(FLOW_DIR)/common/backend_eco.tcl
+source $::env(FLOW_DIR)/common/clock_balance.tcl
 
 # In route-top-6 a scan input fed over 86 um from the previous register of
 # its chain read 326.4 ps at SS in sign-off, against the kit's 320 ps,
@@ -691,7 +692,9 @@ proc delay_hold_legs {} {
 # the final tree. Slew is repaired last, by sizing, since swapped masters
 # stop the hold repair (EST-0104) in the partition's ECO.
 global_route -start_incremental
-untrim_late_groups
+balance_clock_groups
+estimate_parasitics -placement
+read_parasitics $level_dir/8_route.spef
 size_late_clock_branches
 estimate_parasitics -placement
 read_parasitics $level_dir/8_route.spef
