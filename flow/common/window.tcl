@@ -649,7 +649,12 @@ proc clock_trim_of {macro} {
       if {$driver eq ""} {
         return ""
       }
-      if {[string match *trim_* [$driver getName]] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
+      # The tree stage's trims (trim_*), the ECO's (balance_*, port_trim_*)
+      # and this stage's own clock buffers (window_cell_*, window_2_cell_*):
+      # in route-top-30 two clock buffers of the first pass left
+      # u_seq.cmd_ready 63 ps after the mean, and the second pass had no
+      # move to take one off.
+      if {[regexp {trim_|^balance_|^window(_[0-9]+)?_cell_} [$driver getName]] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
         return [$driver getName]
       }
       if {![string match BUF* [[$driver getMaster] getName]]} {
