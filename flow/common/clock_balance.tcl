@@ -25,6 +25,16 @@
 # plus the midpoint of the view's clock tree paths at that corner). Lone
 # registers on a buffer (the gate enable registers beside the partitions)
 # and buffers that drive registers and other cells are left to the repair.
+#
+# A move may not take setup below balance_setup_guard ps at SS: a group is
+# made later only as far as the paths that its sinks launch allow, and
+# earlier only as far as the paths that they capture allow, each read on
+# the routed parasitics before the repair. The repair that follows sizes
+# and swaps cells alone. In route-top-30 two trims added to the group of
+# u_seq.command_type[0] (early by the routed tree) took its 970 ps path to
+# u_seq.cmd_ready to -61.6 ps, which the window stage then met only by two
+# clock buffers on u_seq.cmd_ready, 63 ps after the mean against the 50 ps
+# port skew limit (runs/top_backend.rst, section 25.3).
 set balance_trim      BUFx4_ASAP7_75t_L
 set balance_step_ss   24.0
 set balance_step_ff   14.0
@@ -32,6 +42,7 @@ set balance_margin    6.0
 set balance_max_add   6
 set balance_min_sinks 2
 set balance_dry       0
+set balance_setup_guard 10.0
 
 proc cb_driver {net} {
   foreach iterm [$net getITerms] {
@@ -54,8 +65,12 @@ proc cb_is_clock_pin {iterm} {
   return [expr {$pin ne "" && [get_property $pin is_clock]}]
 }
 
+# The timer's name of a pin: the database escapes the brackets of bus
+# registers' names, which the timer's name has bare. Escaped, get_pins found
+# only the registers without brackets in their names, so the step in
+# route-top-30 read each group's arrival on those alone.
 proc cb_pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 # Register clock pins below a net through buffers and inverters; the
@@ -212,12 +227,12 @@ proc cb_trims {iterm} {
 }
 
 # The count of trims to add (above 0) or take off (below 0) for errors
-# {ss ff} in ps, between -removable and balance_max_add
-proc cb_choice {ess eff removable} {
+# {ss ff} in ps, between -removable and addable
+proc cb_choice {ess eff removable addable} {
   set best 0
   set best_cost [expr {max(abs($ess), abs($eff))}]
   set keep_cost $best_cost
-  for {set count [expr {-$removable}]} {$count <= $::balance_max_add} {incr count} {
+  for {set count [expr {-$removable}]} {$count <= $addable} {incr count} {
     set cost [expr {max(abs($ess + $count * $::balance_step_ss), abs($eff + $count * $::balance_step_ff))}]
     if {$cost < $best_cost - 1e-9 || ($cost == $best_cost && abs($count) < abs($best))} {
       set best $count
@@ -228,6 +243,37 @@ proc cb_choice {ess eff removable} {
     return 0
   }
   return $best
+}
+
+# Worst setup slack at SS in ps of the paths from (launch) or to (capture)
+# a group's sinks; 1e9 where none
+proc cb_setup {sinks side} {
+  set pins [get_pins -quiet $sinks]
+  if {![llength $pins]} {
+    return 1e9
+  }
+  if {$side eq "launch"} {
+    set paths [find_timing_paths -from $pins -path_delay max -corner ss -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -to [get_cells -of_objects $pins] -path_delay max -corner ss -group_path_count 1]
+  }
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Trims a group may take on (later) and give back (earlier) within the
+# setup guard
+proc cb_limits {sinks removable} {
+  set launch  [cb_setup $sinks launch]
+  set capture [cb_setup $sinks capture]
+  set addable [expr {$launch >= 1e8 ? $::balance_max_add :
+    max(0, min($::balance_max_add, int(floor(($launch - $::balance_setup_guard) / $::balance_step_ss))))}]
+  set giveable [expr {$capture >= 1e8 ? $removable :
+    max(0, min($removable, int(floor(($capture - $::balance_setup_guard) / $::balance_step_ss))))}]
+  return [list $addable $giveable $launch $capture]
 }
 
 proc balance_clock_groups {} {
@@ -251,7 +297,8 @@ proc balance_clock_groups {} {
     }
     lassign $arrival ss ff count
     set weight [expr {$kind in {gate buffer} ? $count : 0}]
-    lappend rows [list $iterm $kind $gname $ss $ff $weight [llength [cb_trims $iterm]]]
+    lassign [cb_limits $sinks [llength [cb_trims $iterm]]] addable removable launch capture
+    lappend rows [list $iterm $kind $gname $ss $ff $weight $removable $addable $launch $capture]
   }
 
   # The target is the registers' mean once the moves are in
@@ -261,8 +308,8 @@ proc balance_clock_groups {} {
     set shift_ss 0.0
     set shift_ff 0.0
     foreach row $rows {
-      lassign $row iterm kind gname ss ff weight removable
-      set count [cb_choice [expr {$ss - $target_ss}] [expr {$ff - $target_ff}] $removable]
+      lassign $row iterm kind gname ss ff weight removable addable
+      set count [cb_choice [expr {$ss - $target_ss}] [expr {$ff - $target_ff}] $removable $addable]
       set shift_ss [expr {$shift_ss + $weight * $count * $::balance_step_ss}]
       set shift_ff [expr {$shift_ff + $weight * $count * $::balance_step_ff}]
     }
@@ -277,11 +324,18 @@ proc balance_clock_groups {} {
   set index 0
   set before_worst 0.0
   set after_worst 0.0
+  set guarded 0
   foreach row $rows {
-    lassign $row iterm kind gname ss ff weight removable
+    lassign $row iterm kind gname ss ff weight removable addable launch capture
     set ess [expr {$ss - $target_ss}]
     set eff [expr {$ff - $target_ff}]
-    set count [cb_choice $ess $eff $removable]
+    set count [cb_choice $ess $eff $removable $addable]
+    set free [cb_choice $ess $eff [llength [cb_trims $iterm]] $::balance_max_add]
+    if {$free != $count} {
+      incr guarded
+      utl::info FLW 187 [format "Clock balance: %s %s at %+.1f ps (SS) and %+.1f ps (FF) held to %+d trims of %+d by setup (%+.1f ps launched, %+.1f ps captured)." \
+        $kind $gname $ess $eff $count $free $launch $capture]
+    }
     set before_worst [expr {max($before_worst, abs($ess), abs($eff))}]
     set after_worst [expr {max($after_worst, abs($ess + $count * $::balance_step_ss), abs($eff + $count * $::balance_step_ff))}]
     if {$count == 0 || $::balance_dry} {
@@ -321,7 +375,7 @@ proc balance_clock_groups {} {
       }
     }
   }
-  utl::info FLW 185 [format "Clock balance: %d trims added, %d taken off; worst group error %.1f ps before, %.1f ps expected after." \
-    $added $removed $before_worst $after_worst]
+  utl::info FLW 185 [format "Clock balance: %d trims added, %d taken off, %d groups held by setup; worst group error %.1f ps before, %.1f ps expected after." \
+    $added $removed $guarded $before_worst $after_worst]
   return [list $added $removed]
 }

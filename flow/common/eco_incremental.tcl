@@ -683,6 +683,147 @@ proc delay_hold_legs {} {
 }
 
 # -----------------------------------------------------------------------------
+# Register legs off the macros' input nets
+# -----------------------------------------------------------------------------
+# repair_timing -hold puts one hold cell in front of every load of a net
+# that misses hold, so that a register and a macro pin fed from the same
+# input share it. In route-top-30 the ECO put HB4 cells on cmd_data[0] and
+# cmd_data[4] (124.1 and 112.0 ps at SS) ahead of both a
+# u_seq.command_fields register and the store's address logic, whose
+# windows of setup at SS and hold at FF then stood at -23 to -32 ps, which
+# no later move could widen, since a delay cell adds more at SS than at FF
+# (runs/top_backend.rst, section 25.3). So, before the hold repair, on each
+# net fed from an input port (directly or through buffers and hold cells)
+# whose loads include both register data pins and logic that reaches a
+# macro's input within leg_split_depth cells, the register pins get a leg
+# of their own through a leg_split_cell placed among them, and the repair
+# then serves each leg alone. The leg starts at the port's own net, so that
+# the register no longer crosses the hold cells that the earlier stages put
+# on the macro's branch, and the repair gives it its own.
+set leg_split_cell  BUFx2_ASAP7_75t_L
+set leg_split_depth 8
+set leg_split_dry   0
+
+proc ls_is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc ls_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# 1 where a macro input lies within depth cells after the load iterm. A
+# cell found to reach none with depth cells to go is not searched again
+# with as many or fewer.
+proc ls_reaches_macro {iterm depth} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] in $::macro_names} {
+    return 1
+  }
+  if {$depth <= 0 || [$master isBlock] || [ls_is_register $inst]} {
+    return 0
+  }
+  set name [$inst getName]
+  if {[dict exists $::ls_none $name] && [dict get $::ls_none $name] >= $depth} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [ls_reaches_macro $load [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  dict set ::ls_none $name $depth
+  return 0
+}
+
+proc split_register_legs {} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set dbu   [$block getDbUnitsPerMicron]
+  # Nets fed from input ports through buffers and hold cells, each with the
+  # port's own net
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend queue [list $net $net]
+  }
+  set split 0
+  set seen [dict create]
+  set ::ls_none [dict create]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net root
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers {}
+    set reaches 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[ls_is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend registers $iterm
+        }
+        continue
+      }
+      if {[ls_is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output $root]
+        }
+      }
+      if {!$reaches && [ls_reaches_macro $iterm $::leg_split_depth]} {
+        set reaches 1
+      }
+    }
+    if {!$reaches || ![llength $registers]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    utl::info FLW 190 [format "Register leg: %d register pins of %s (%s) on a leg of their own from %s." \
+      [llength $registers] [$net getName] [join [lmap iterm $registers {[$iterm getInst] getName}] {, }] \
+      [$root getName]]
+    incr split
+    if {$::leg_split_dry} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $::leg_split_cell] register_leg_$split]
+    set leg    [odb::dbNet_create $block register_leg_net_$split]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $leg
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $leg
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 191 "Register legs: $split nets split."
+  return $split
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Setup is repaired by sizing and threshold swaps alone. Its rebuffering
@@ -706,6 +847,10 @@ read_parasitics $level_dir/8_route.spef
 # set on the register nearest the slow corner's mean.
 read_flow_constraints
 align_port_references
+
+split_register_legs
+estimate_parasitics -placement
+read_parasitics $level_dir/8_route.spef
 
 speed_up_hold_cells $level_dir/8_route.spef
 delay_port_captures

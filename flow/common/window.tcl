@@ -833,6 +833,36 @@ proc connects {move} {
 
 # A candidate ranks above another by the worst window, and within 0.5 ps of
 # it by the window of the pin that the round works on.
+# The port registers' skew is a limit, not a term to trade: a clock move
+# that takes a port register further past its skew goal is refused. In
+# route-top-30 the stage scored u_seq.cmd_ready by the worse of its setup
+# and skew terms and gave it two clock buffers, since its setup was the
+# worse, and sign-off then read it 63.0 ps after the mean against the 50 ps
+# limit (runs/top_backend.rst, section 25.4).
+proc is_clock_move {move} {
+  lassign $move kind a
+  return [expr {$kind in {trim clockdelay} || ($kind eq "delay" && [string match */CLK $a])}]
+}
+
+proc skew_offsets {} {
+  set offsets [dict create]
+  dict for {register goal} $::skew_registers {
+    dict set offsets $register [expr {abs([register_offset $register])}]
+  }
+  return $offsets
+}
+
+proc skew_holds {before after} {
+  dict for {register offset} $after {
+    set goal [dict get $::skew_registers $register]
+    if {$offset > $goal && $offset > [dict get $before $register] + 0.5} {
+      utl::info FLW 166 [format "A clock move would take %s %.1f ps from the mean, past its %.1f ps goal." $register $offset $goal]
+      return 0
+    }
+  }
+  return 1
+}
+
 proc ranks_above {worst target best_worst best_target} {
   if {$worst > $best_worst + 0.5} {
     return 1
@@ -858,6 +888,10 @@ for {set round 0} {$round < $window_rounds && [llength $window_names]} {incr rou
     set cells [move_cells $move]
     set sides_before [side_slacks $cells]
     set stuck_before [stuck_scores]
+    set clock_move [is_clock_move $move]
+    if {$clock_move} {
+      set skew_before [skew_offsets]
+    }
     apply_move $move
     if {[connects $move]} {
       restore_parasitics
@@ -865,6 +899,9 @@ for {set round 0} {$round < $window_rounds && [llength $window_names]} {incr rou
     set worst  [lindex [worst_window] 0]
     set target [score_of $pin]
     set ok [expr {[sides_hold $sides_before [side_slacks $cells]] && [stuck_hold $stuck_before [stuck_scores]]}]
+    if {$ok && $clock_move && ![skew_holds $skew_before [skew_offsets]]} {
+      set ok 0
+    }
     set useful [expr {$worst >= $score - 0.05 && ($worst > $score + 0.5 || $target > $score + 0.5)}]
     utl::info FLW 156 [format "Round %d, %s: %s gives %+.1f ps, this pin %+.1f ps%s" $round $pin $move $worst $target \
       [expr {!$ok ? " (side paths worse, refused)" : (!$useful ? " (no gain)" : "")}]]
