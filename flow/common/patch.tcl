@@ -42,6 +42,7 @@ proc report_markers {report} {
   close $stream
   set markers {}
   set nets {}
+  set insts {}
   foreach line [split $text \n] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       set nets {}
@@ -51,12 +52,49 @@ proc report_markers {report} {
           lappend nets $name
         }
       }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend markers [list $nets [list $x1 $y1 $x2 $y2]]
+      set insts [lmap source [regexp -all -inline {inst:\S+} $sources] {string range $source 5 end}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)(?: on Layer (\S+))?} $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $nets [list $x1 $y1 $x2 $y2] $insts $layer]
       set nets {}
+      set insts {}
     }
   }
   return $markers
+}
+
+# A marker between a net and a macro comes back where the net is routed again
+# on the same guides: in route-top-30, net4790 ran on M3 along
+# u_store.u_ram_0's pin edge and twice jogged on M2 against the macro's
+# obstruction, and the patch's reroute of it left both markers
+# (runs/top_backend.rst, section 25.4). So for the reroute each such marker
+# gets a routing obstruction on its layer, its box grown by patch_keepout um,
+# which is taken away before the database is saved.
+set patch_keepout 0.3
+
+proc macro_keepouts {markers} {
+  global block dbu patch_keepout
+  set tech [[ord::get_db] getTech]
+  set keepouts {}
+  foreach marker $markers {
+    lassign $marker names box insts layer
+    set macro 0
+    foreach name $insts {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ([[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]])} {
+        set macro 1
+      }
+    }
+    set tech_layer [expr {$layer eq "" ? "NULL" : [$tech findLayer $layer]}]
+    if {!$macro || $tech_layer eq "NULL"} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    set grow [expr {round($patch_keepout * $dbu)}]
+    lappend keepouts [odb::dbObstruction_create $block $tech_layer \
+      [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+      [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+  }
+  return $keepouts
 }
 
 # Signal nets to reroute for a list of markers
@@ -64,7 +102,7 @@ proc patch_nets {markers} {
   global block dbu patch_reach
   set chosen [dict create]
   foreach marker $markers {
-    lassign $marker names box
+    lassign $marker names box insts layer
     foreach name $names {
       # The report keeps the database's escapes in bus names.
       set net [$block findNet $name]
@@ -127,8 +165,11 @@ if {[llength $markers]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    set keepouts [macro_keepouts $markers]
+    utl::info FLW 147 "Patch round $round: [llength $keepouts] keep-outs beside macros."
     set report $level_dir/reports/patch_drc_$round.rpt
     route_details $report
+    remove_blockages $keepouts
     set markers [report_markers $report]
     utl::info FLW 145 "Patch round $round left [llength $markers] markers."
     if {[llength $markers] < $best} {
