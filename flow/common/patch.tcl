@@ -66,33 +66,57 @@ proc report_markers {report} {
 # on the same guides: in route-top-30, net4790 ran on M3 along
 # u_store.u_ram_0's pin edge and twice jogged on M2 against the macro's
 # obstruction, and the patch's reroute of it left both markers
-# (runs/top_backend.rst, section 25.4). So for the reroute each such marker
-# gets a routing obstruction on its layer, its box grown by patch_keepout um,
-# which is taken away before the database is saved.
+# (runs/top_backend.rst, section 25.4). A keep-out of the markers' boxes
+# alone, grown by 0.3 um, moved both jogs about 0.6 um along the same edge.
+# So for the reroute the macro's edge nearest each such marker gets a
+# routing obstruction on the marker's layer, patch_keepout um to either side
+# of the edge along its whole length, which is taken away before the
+# database is saved.
 set patch_keepout 0.3
 
 proc macro_keepouts {markers} {
   global block dbu patch_keepout
   set tech [[ord::get_db] getTech]
   set keepouts {}
+  set done [dict create]
   foreach marker $markers {
     lassign $marker names box insts layer
-    set macro 0
+    set macro ""
     foreach name $insts {
       set inst [$block findInst $name]
       if {$inst ne "NULL" && ([[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]])} {
-        set macro 1
+        set macro $inst
       }
     }
     set tech_layer [expr {$layer eq "" ? "NULL" : [$tech findLayer $layer]}]
-    if {!$macro || $tech_layer eq "NULL"} {
+    if {$macro eq "" || $tech_layer eq "NULL"} {
       continue
     }
     lassign $box x1 y1 x2 y2
+    set cx [expr {round(($x1 + $x2) / 2 * $dbu)}]
+    set cy [expr {round(($y1 + $y2) / 2 * $dbu)}]
+    set bbox [$macro getBBox]
     set grow [expr {round($patch_keepout * $dbu)}]
-    lappend keepouts [odb::dbObstruction_create $block $tech_layer \
-      [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
-      [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+    # The edge nearest the marker
+    set edges [list \
+      [list [expr {abs($cx - [$bbox xMin])}] x [$bbox xMin]] \
+      [list [expr {abs($cx - [$bbox xMax])}] x [$bbox xMax]] \
+      [list [expr {abs($cy - [$bbox yMin])}] y [$bbox yMin]] \
+      [list [expr {abs($cy - [$bbox yMax])}] y [$bbox yMax]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance axis at
+    set key "[$macro getName] $layer $axis $at"
+    if {[dict exists $done $key]} {
+      continue
+    }
+    dict set done $key 1
+    if {$axis eq "x"} {
+      set box [list [expr {$at - $grow}] [$bbox yMin] [expr {$at + $grow}] [$bbox yMax]]
+    } else {
+      set box [list [$bbox xMin] [expr {$at - $grow}] [$bbox xMax] [expr {$at + $grow}]]
+    }
+    utl::info FLW 148 [format "Keep-out on %s along the %s edge of %s at %.3f um." \
+      $layer [expr {$axis eq "x" ? "upright" : "level"}] [$macro getName] [expr {double($at) / $dbu}]]
+    lappend keepouts [odb::dbObstruction_create $block $tech_layer {*}$box]
   }
   return $keepouts
 }
