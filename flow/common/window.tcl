@@ -75,7 +75,11 @@ set window_setup_goal  5.0
 set window_hold_goal   5.0
 set window_hold_weight 2.0
 set window_rounds      24
-set window_ladder      {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+# A hold cell on a path short of setup steps down this ladder, the last
+# rung from HB1 to a buffer: in route-top-31 the first second pass left
+# u_store.u_ram_1's chip enable 12.1 ps short of setup behind three HB1
+# cells with 19.2 ps of hold to spare, and the HB1 had no rung below.
+set window_ladder      {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set window_leg_cells   {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set window_spef        $level_dir/$window_from.spef
 
@@ -987,8 +991,17 @@ if {[llength $changed]} {
   file copy -force $level_dir/reports/${from_tag}_drc.rpt $drc_report
 }
 remove_blockages $edge_blockages
-set antennas [check_antennas -report_file $level_dir/reports/antenna_$window_tag.rpt]
 save_stage $window_to
+# In route-top-31 the second pass stopped here with "invalid command name
+# chen" from check_antennas after its route, with nothing saved. The
+# database is now saved first, and a failure of the check is a fault of
+# the stage, written with its trace.
+set antenna_faults {}
+if {[catch {check_antennas -report_file $level_dir/reports/antenna_$window_tag.rpt} antennas]} {
+  utl::warn FLW 167 "check_antennas failed: $::errorInfo"
+  set antenna_faults [list "check_antennas failed ($antennas)"]
+  set antennas 0
+}
 
 # -----------------------------------------------------------------------------
 # Extracted timing and checks
@@ -1012,6 +1025,7 @@ if {[llength $markers]} {
 }
 
 fail_on_faults [concat \
+  $antenna_faults \
   [expr {[file exists $drc_report] ? {} : [list "no router report $drc_report"]}] \
   [unrouted_nets] \
   [expr {$antennas > 0 ? [list "$antennas antenna violations"] : {}}] \
