@@ -42,6 +42,7 @@ proc report_markers {report} {
   close $stream
   set markers {}
   set nets {}
+  set insts {}
   foreach line [split $text \n] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       set nets {}
@@ -51,12 +52,73 @@ proc report_markers {report} {
           lappend nets $name
         }
       }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend markers [list $nets [list $x1 $y1 $x2 $y2]]
+      set insts [lmap source [regexp -all -inline {inst:\S+} $sources] {string range $source 5 end}]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)(?: on Layer (\S+))?} $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $nets [list $x1 $y1 $x2 $y2] $insts $layer]
       set nets {}
+      set insts {}
     }
   }
   return $markers
+}
+
+# A marker between a net and a macro comes back where the net is routed again
+# on the same guides: in route-top-30, net4790 ran on M3 along
+# u_store.u_ram_0's pin edge and twice jogged on M2 against the macro's
+# obstruction, and the patch's reroute of it left both markers
+# (runs/top_backend.rst, section 25.4). A keep-out of the markers' boxes
+# alone, grown by 0.3 um, moved both jogs about 0.6 um along the same edge.
+# So for the reroute the macro's edge nearest each such marker gets a
+# routing obstruction on the marker's layer, patch_keepout um to either side
+# of the edge along its whole length, which is taken away before the
+# database is saved.
+set patch_keepout 0.3
+
+proc macro_keepouts {markers} {
+  global block dbu patch_keepout
+  set tech [[ord::get_db] getTech]
+  set keepouts {}
+  set done [dict create]
+  foreach marker $markers {
+    lassign $marker names box insts layer
+    set macro ""
+    foreach name $insts {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ([[$inst getMaster] isBlock] || [string match fake* [[$inst getMaster] getName]])} {
+        set macro $inst
+      }
+    }
+    set tech_layer [expr {$layer eq "" ? "NULL" : [$tech findLayer $layer]}]
+    if {$macro eq "" || $tech_layer eq "NULL"} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    set cx [expr {round(($x1 + $x2) / 2 * $dbu)}]
+    set cy [expr {round(($y1 + $y2) / 2 * $dbu)}]
+    set bbox [$macro getBBox]
+    set grow [expr {round($patch_keepout * $dbu)}]
+    # The edge nearest the marker
+    set edges [list \
+      [list [expr {abs($cx - [$bbox xMin])}] x [$bbox xMin]] \
+      [list [expr {abs($cx - [$bbox xMax])}] x [$bbox xMax]] \
+      [list [expr {abs($cy - [$bbox yMin])}] y [$bbox yMin]] \
+      [list [expr {abs($cy - [$bbox yMax])}] y [$bbox yMax]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance axis at
+    set key "[$macro getName] $layer $axis $at"
+    if {[dict exists $done $key]} {
+      continue
+    }
+    dict set done $key 1
+    if {$axis eq "x"} {
+      set box [list [expr {$at - $grow}] [$bbox yMin] [expr {$at + $grow}] [$bbox yMax]]
+    } else {
+      set box [list [$bbox xMin] [expr {$at - $grow}] [$bbox xMax] [expr {$at + $grow}]]
+    }
+    utl::info FLW 148 [format "Keep-out on %s along the %s edge of %s at %.3f um." \
+      $layer [expr {$axis eq "x" ? "upright" : "level"}] [$macro getName] [expr {double($at) / $dbu}]]
+    lappend keepouts [odb::dbObstruction_create $block $tech_layer {*}$box]
+  }
+  return $keepouts
 }
 
 # Signal nets to reroute for a list of markers
@@ -64,7 +126,7 @@ proc patch_nets {markers} {
   global block dbu patch_reach
   set chosen [dict create]
   foreach marker $markers {
-    lassign $marker names box
+    lassign $marker names box insts layer
     foreach name $names {
       # The report keeps the database's escapes in bus names.
       set net [$block findNet $name]
@@ -127,8 +189,11 @@ if {[llength $markers]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    set keepouts [macro_keepouts $markers]
+    utl::info FLW 147 "Patch round $round: [llength $keepouts] keep-outs beside macros."
     set report $level_dir/reports/patch_drc_$round.rpt
     route_details $report
+    remove_blockages $keepouts
     set markers [report_markers $report]
     utl::info FLW 145 "Patch round $round left [llength $markers] markers."
     if {[llength $markers] < $best} {

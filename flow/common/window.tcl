@@ -75,7 +75,11 @@ set window_setup_goal  5.0
 set window_hold_goal   5.0
 set window_hold_weight 2.0
 set window_rounds      24
-set window_ladder      {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+# A hold cell on a path short of setup steps down this ladder, the last
+# rung from HB1 to a buffer: in route-top-31 the first second pass left
+# u_store.u_ram_1's chip enable 12.1 ps short of setup behind three HB1
+# cells with 19.2 ps of hold to spare, and the HB1 had no rung below.
+set window_ladder      {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set window_leg_cells   {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set window_spef        $level_dir/$window_from.spef
 
@@ -526,6 +530,13 @@ proc apply_move {move} {
       # a: load pin (inst/term), b: master put in front of it
       return [insert_cell [[iterm_of $a] getNet] $a $b]
     }
+    clockdelay {
+      # a: register, b: buffer in front of its clock pin, c: hold cell in
+      # front of its scan input, which the later clock would leave short
+      set cells [insert_cell [[iterm_of $a/CLK] getNet] $a/CLK $b]
+      lappend cells {*}[insert_cell [[iterm_of $a/SI] getNet] $a/SI $c]
+      return $cells
+    }
   }
 }
 
@@ -534,6 +545,10 @@ proc insert_cell {source pin master} {
   set load [iterm_of $pin]
   set old  [$load getNet]
   lassign [[$load getInst] getLocation] x y
+  # A macro's pin may lie far from its origin: the cell goes beside the pin.
+  if {[[[$load getInst] getMaster] isBlock]} {
+    lassign [$load getAvgXY] ok x y
+  }
   set name ${::window_tag}_cell_$::leg_count
   set net  [odb::dbNet_create $::block ${name}_net]
   if {[$old getSigType] eq "CLOCK"} {
@@ -557,8 +572,27 @@ proc move_cells {move} {
   switch $kind {
     swap { return [list $a] }
     trim  { return [list $b] }
+    clockdelay { return [list $a] }
     leg   { return [list $a [pin_instance $b]] }
-    delay { return [list [pin_instance $a]] }
+    delay {
+      # In front of a macro pin, the cell whose net it joins is judged in
+      # the macro's place, whose outputs the cell does not reach.
+      set owner [pin_instance $a]
+      if {![is_register $owner] && ![string match */CLK $a]} {
+        foreach iterm [[[iterm_of $a] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set name [[$iterm getInst] getName]
+            set cells [get_cells -quiet $name]
+            if {![llength $cells]} {
+              set cells [get_cells -quiet [string map {\\ ""} $name]]
+            }
+            return [expr {[llength $cells] ? [list [get_full_name $cells]] : [list]}]
+          }
+        }
+        return [list]
+      }
+      return [list $owner]
+    }
   }
 }
 
@@ -576,15 +610,24 @@ proc undo_move {move} {
       }
     }
     leg - delay {
-      set name ${::window_tag}_cell_[expr {$::leg_count - 1}]
-      lassign [dict get $::undo_state $name] load old net
-      $load disconnect
-      $load connect $old
-      odb::dbInst_destroy [db_inst $name]
-      odb::dbNet_destroy $net
-      incr ::leg_count -1
+      undo_last_cell
+    }
+    clockdelay {
+      undo_last_cell
+      undo_last_cell
     }
   }
+}
+
+# Takes out the last cell that insert_cell put in
+proc undo_last_cell {} {
+  set name ${::window_tag}_cell_[expr {$::leg_count - 1}]
+  lassign [dict get $::undo_state $name] load old net
+  $load disconnect
+  $load connect $old
+  odb::dbInst_destroy [db_inst $name]
+  odb::dbNet_destroy $net
+  incr ::leg_count -1
 }
 
 # A trim buffer to drop from a macro's or a register's clock: the last
@@ -610,7 +653,12 @@ proc clock_trim_of {macro} {
       if {$driver eq ""} {
         return ""
       }
-      if {[string match *trim_* [$driver getName]] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
+      # The tree stage's trims (trim_*), the ECO's (balance_*, port_trim_*)
+      # and this stage's own clock buffers (window_cell_*, window_2_cell_*):
+      # in route-top-30 two clock buffers of the first pass left
+      # u_seq.cmd_ready 63 ps after the mean, and the second pass had no
+      # move to take one off.
+      if {[regexp {trim_|^balance_|^window(_[0-9]+)?_cell_} [$driver getName]] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
         return [$driver getName]
       }
       if {![string match BUF* [[$driver getMaster] getName]]} {
@@ -656,6 +704,15 @@ proc moves_for {name} {
       lappend moves [list trim $trim $owner]
     } elseif {$offset < 0} {
       lappend moves [list delay $owner/CLK $::window_clock_buffer]
+      # The same with a hold cell on the scan input. In route-top-27 the
+      # clock buffer alone would have brought the APB registers 55 ps
+      # before the mean at SS within the skew goal, but left their scan
+      # inputs, 17 ps over hold at FF, under the side goal, and was refused.
+      if {[[db_inst $owner] findITerm SI] ne "NULL"} {
+        set suffix L
+        regexp {_ASAP7_75t_(\w+)$} [master_of $owner] -> suffix
+        lappend moves [list clockdelay $owner $::window_clock_buffer HB1xp67_ASAP7_75t_$suffix]
+      }
     }
     return $moves
   }
@@ -663,10 +720,29 @@ proc moves_for {name} {
     if {$trim ne ""} {
       lappend moves [list trim $trim $owner]
     }
-    if {[is_register $owner]} {
-      regexp {_(ASAP7_75t_\w+)$} [master_of $owner] -> suffix
-      foreach base $::window_leg_cells {
-        lappend moves [list delay $name ${base}_$suffix]
+    # A delay cell in front of the pin, and a hold cell that drives only
+    # the worst FF hold path one rung slower. In route-top-27 the ECO left
+    # u_store.u_ram_1's address pins 5 to 21 ps short of hold with 16 to
+    # 62 ps of setup, and its clock had one trim buffer to give.
+    set suffix L
+    regexp {_ASAP7_75t_(\w+)$} [master_of $owner] -> suffix
+    foreach base $::window_leg_cells {
+      lappend moves [list delay $name ${base}_ASAP7_75t_$suffix]
+    }
+    set path [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner ff] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set full [get_full_name $pin]
+      set cell [string range $full 0 [expr {[string last / $full] - 1}]]
+      set master [master_of $cell]
+      if {[string match HB* $master] && [llength [[net_of $cell Y] getITerms]] == 2} {
+        set slower [ladder_step $master 1]
+        if {$slower ne ""} {
+          lappend moves [list swap $cell $slower]
+        }
       }
     }
     return $moves
@@ -761,6 +837,36 @@ proc connects {move} {
 
 # A candidate ranks above another by the worst window, and within 0.5 ps of
 # it by the window of the pin that the round works on.
+# The port registers' skew is a limit, not a term to trade: a clock move
+# that takes a port register further past its skew goal is refused. In
+# route-top-30 the stage scored u_seq.cmd_ready by the worse of its setup
+# and skew terms and gave it two clock buffers, since its setup was the
+# worse, and sign-off then read it 63.0 ps after the mean against the 50 ps
+# limit (runs/top_backend.rst, section 25.4).
+proc is_clock_move {move} {
+  lassign $move kind a
+  return [expr {$kind in {trim clockdelay} || ($kind eq "delay" && [string match */CLK $a])}]
+}
+
+proc skew_offsets {} {
+  set offsets [dict create]
+  dict for {register goal} $::skew_registers {
+    dict set offsets $register [expr {abs([register_offset $register])}]
+  }
+  return $offsets
+}
+
+proc skew_holds {before after} {
+  dict for {register offset} $after {
+    set goal [dict get $::skew_registers $register]
+    if {$offset > $goal && $offset > [dict get $before $register] + 0.5} {
+      utl::info FLW 166 [format "A clock move would take %s %.1f ps from the mean, past its %.1f ps goal." $register $offset $goal]
+      return 0
+    }
+  }
+  return 1
+}
+
 proc ranks_above {worst target best_worst best_target} {
   if {$worst > $best_worst + 0.5} {
     return 1
@@ -786,6 +892,10 @@ for {set round 0} {$round < $window_rounds && [llength $window_names]} {incr rou
     set cells [move_cells $move]
     set sides_before [side_slacks $cells]
     set stuck_before [stuck_scores]
+    set clock_move [is_clock_move $move]
+    if {$clock_move} {
+      set skew_before [skew_offsets]
+    }
     apply_move $move
     if {[connects $move]} {
       restore_parasitics
@@ -793,6 +903,9 @@ for {set round 0} {$round < $window_rounds && [llength $window_names]} {incr rou
     set worst  [lindex [worst_window] 0]
     set target [score_of $pin]
     set ok [expr {[sides_hold $sides_before [side_slacks $cells]] && [stuck_hold $stuck_before [stuck_scores]]}]
+    if {$ok && $clock_move && ![skew_holds $skew_before [skew_offsets]]} {
+      set ok 0
+    }
     set useful [expr {$worst >= $score - 0.05 && ($worst > $score + 0.5 || $target > $score + 0.5)}]
     utl::info FLW 156 [format "Round %d, %s: %s gives %+.1f ps, this pin %+.1f ps%s" $round $pin $move $worst $target \
       [expr {!$ok ? " (side paths worse, refused)" : (!$useful ? " (no gain)" : "")}]]
@@ -878,8 +991,17 @@ if {[llength $changed]} {
   file copy -force $level_dir/reports/${from_tag}_drc.rpt $drc_report
 }
 remove_blockages $edge_blockages
-set antennas [check_antennas -report_file $level_dir/reports/antenna_$window_tag.rpt]
 save_stage $window_to
+# In route-top-31 the second pass stopped here with "invalid command name
+# chen" from check_antennas after its route, with nothing saved. The
+# database is now saved first, and a failure of the check is a fault of
+# the stage, written with its trace.
+set antenna_faults {}
+if {[catch {check_antennas -report_file $level_dir/reports/antenna_$window_tag.rpt} antennas]} {
+  utl::warn FLW 167 "check_antennas failed: $::errorInfo"
+  set antenna_faults [list "check_antennas failed ($antennas)"]
+  set antennas 0
+}
 
 # -----------------------------------------------------------------------------
 # Extracted timing and checks
@@ -903,6 +1025,7 @@ if {[llength $markers]} {
 }
 
 fail_on_faults [concat \
+  $antenna_faults \
   [expr {[file exists $drc_report] ? {} : [list "no router report $drc_report"]}] \
   [unrouted_nets] \
   [expr {$antennas > 0 ? [list "$antennas antenna violations"] : {}}] \
