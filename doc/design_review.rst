@@ -187,7 +187,7 @@ The findings are listed in the following table.
        half rate.
      - high
      - SHIFT is defined on one window with zeros shifted in. Each op needs
-       one window per slice, and latency is ``5 + BENES_RANKS`` for all.
+       one window per slice, and latency is the same for all.
      - ``test=mixed`` (SHIFT with arbitrary windows and steps at full rate),
        ``test=ops``
      - passes

@@ -213,9 +213,9 @@ should be written as zero.
 Commands dispatch in the order accepted. A PERMUTE with an empty mask and a
 FENCE that names nothing are accepted with no effect.
 
-The descriptor index in ``cmd_data[8:0]`` goes straight to the descriptor
-store, which is read at that index in every cycle in which ``cmd_ready`` is
-high. The read data are used only for an accepted PERMUTE.
+The descriptor index in ``cmd_data[8:0]`` is captured in every cycle, and the
+descriptor store is read at that index in the next cycle wherever
+``cmd_ready`` was high. The read data are used only for an accepted PERMUTE.
 
 5 Descriptors
 =============
@@ -309,7 +309,7 @@ accepted FILL has been written into its bank.
 8.1 Dispatch and credits
 ------------------------
 
-An accepted PERMUTE reaches a partition's descriptor queue two cycles after
+An accepted PERMUTE reaches a partition's descriptor queue three cycles after
 it is accepted. Each partition holds up to 4 queued descriptors beside the
 one it is running. ``cmd_ready`` is high only when every partition and the
 fill engine's queue can take the command accepted in that cycle, whatever its
@@ -324,7 +324,9 @@ PERMUTE to several partitions counts once. Each partition delivers one slice
 per cycle, back to back, when the descriptors sent to it average at least
 four slices and the command stream keeps pace. With APB store traffic the
 average must be at least five slices. One-slice descriptors in all four
-partitions give one slice per cycle for the block, 64 GB/s.
+partitions give one slice per cycle for the block, 64 GB/s. One-slice PERMUTEs
+that name all four partitions are taken at five in every six cycles, since the
+five credits of a partition cover a credit loop of six cycles.
 
 8.3 FENCE
 ---------
@@ -344,8 +346,8 @@ A FENCE waits as long as a named FILL waits for its fill lines.
 
 Latency is counted from the ``clk`` edge that accepts a PERMUTE on an idle
 block to the edge that loads its first slice into the row output register,
-after which ``row_valid`` is high. It is ``5 + BENES_RANKS`` cycles for every
-operation, 9 at the chosen ``BENES_RANKS`` of 4. The stages are listed in the
+after which ``row_valid`` is high. It is ``6 + BENES_RANKS`` cycles for every
+operation, 10 at the chosen ``BENES_RANKS`` of 4. The stages are listed in the
 following table.
 
 .. list-table::
@@ -354,18 +356,20 @@ following table.
    * - Edge
      - Stage
    * - 0
-     - Command accepted, store address captured
+     - Command accepted, store index captured
    * - 1
-     - Descriptor in the dispatch register beside the partition
+     - Store read
    * - 2
-     - Partition input register and descriptor queue
+     - Descriptor in the dispatch register beside the partition
    * - 3
-     - Window and amount accumulators, bank read issue, first switch decode
+     - Partition input register and descriptor queue
    * - 4
+     - Window and amount accumulators, bank read issue, first switch decode
+   * - 5
      - Bank read, quad rotate, staging register
-   * - 5 to 4+R
+   * - 6 to 5+R
      - Network register ranks
-   * - 5+R
+   * - 6+R
      - Row output register
 
 9 APB
@@ -443,9 +447,10 @@ shared by all entries and is not reset. A read of either half reads the
 entry in one store cycle.
 
 The store serves the command port first. An APB store access takes the
-first ``clk`` cycle in which ``cmd_ready`` is low, and one that has waited 8
-cycles makes ``cmd_ready`` low for one cycle and takes that cycle. An access
-to an idle command port with ``cmd_ready`` high therefore waits 8 cycles.
+first ``clk`` cycle that follows a cycle with ``cmd_ready`` low, and one that
+has waited 7 cycles makes ``cmd_ready`` low for one cycle and takes the cycle
+after it. An access to an idle command port with ``cmd_ready`` high therefore
+waits 8 cycles.
 
 10 Clocks, resets and modes
 ===========================

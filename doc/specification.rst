@@ -261,7 +261,7 @@ placement, and ``scan_out`` is driven low in the RTL.
 4 Pipeline and latency
 ======================
 
-Latency, as the interface and register reference defines it, is ``5 +
+Latency, as the interface and register reference defines it, is ``6 +
 BENES_RANKS`` cycles for all operations. The registers on the way are given in
 the following table, with the place of each.
 
@@ -272,38 +272,47 @@ the following table, with the place of each.
      - Register
      - Place
    * - 0
-     - Command accepted, store address captured
-     - store macros, north end of the west spine
+     - Command register, store index captured
+     - sequencer, north end of the west spine
    * - 1
+     - Store read
+     - store macros, north end of the west spine
+   * - 2
      - Dispatch register
      - interface group beside the partition
-   * - 2
+   * - 3
      - Partition input register and descriptor queue
      - partition, west side
-   * - 3
+   * - 4
      - Accumulators, bank read issue, first segment's settings
      - partition, between the bank rows
-   * - 4
+   * - 5
      - Bank read, quad rotate, staging register
      - partition, east of the banks
-   * - 5 to 4+R
+   * - 6 to 5+R
      - Network ranks, R = ``BENES_RANKS``
      - partition, centre
-   * - 5+R
+   * - 6+R
      - Row output register and SHIFT zero mask
      - partition, east edge
 
-With R = 4, the chosen value, the latency is 9 cycles. R = 2 gives 7 and
-R = 3 gives 8, so all allowed values meet the limit of 10 cycles. There is no priming read.
+With R = 4, the chosen value, the latency is 10 cycles. R = 2 gives 8 and
+R = 3 gives 9, so all allowed values meet the limit of 10 cycles. There is no priming read.
 
-Two paths span the spine in one cycle. Edge 0 to 1 carries the read data of the
+The store's address pins start from the command register. Taken straight from
+``cmd_data``, whose 550 ps input budget leaves them less than half a cycle,
+they had no clock arrival at the macros that met both setup at SS and the
+macros' hold at FF (runs route-top-10 to route-top-31, in the top's back-end
+record), and the register costs one cycle of latency.
+
+Two paths span the spine in one cycle. Edge 1 to 2 carries the read data of the
 store to four dispatch registers, and the fill bus carries a line from its
 register in the north cap to a fill bus register beside a partition. Both run
 at most about 420 um, from the north cap to the interface group of the southern
 partition (P3). Buffered M7 wire at SS takes about 0.6 ps per um, an estimate
 from the buffers of the library and the M7 resistance of the extraction rules,
 so the wire takes about 250 ps. The clock-to-output of the store, 218 ps, comes
-from a typical-only model and is derated by 10%, so the edge 0 to 1 path leaves
+from a typical-only model and is derated by 10%, so the edge 1 to 2 path leaves
 about 350 ps of its cycle as an estimate.
 
 5 Throughput

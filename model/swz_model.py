@@ -76,7 +76,7 @@ class OrderError(Exception):
 # Cycle figures promised by the interface
 # -----------------------------------------------------------------------------
 def latency_cycles(ranks=BENES_RANKS):
-    return 5 + ranks
+    return 6 + ranks
 
 
 def gbps(slices_per_cycle):

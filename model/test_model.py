@@ -384,8 +384,8 @@ def test_core_reset_keeps_store():
 # Cycle figures
 # -----------------------------------------------------------------------------
 def test_latency():
-    assert latency_cycles(3) == 8
-    assert latency_cycles(4) == 9
+    assert latency_cycles(3) == 9
+    assert latency_cycles(4) == 10
 
 
 def test_four_slices_round_robin_is_full_rate():

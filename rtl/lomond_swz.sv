@@ -69,6 +69,7 @@ module lomond_swz (
   // Sequencer
   // ---------------------------------------------------------------------------
   logic        command_read;
+  logic [8:0]  command_index;
   logic        store_request;
   logic        store_grant;
   logic [63:0] store_read_data;
@@ -97,6 +98,7 @@ module lomond_swz (
     .cmd_data          (cmd_data),
     .cmd_ready         (cmd_ready),
     .command_read      (command_read),
+    .command_index     (command_index),
     .store_request     (store_request),
     .store_grant       (store_grant),
     .store_op          (store_read_data[1:0]),
@@ -129,7 +131,7 @@ module lomond_swz (
   swz_store u_store (
     .clk           (clk),
     .command_read  (command_read),
-    .command_index (cmd_data[8:0]),
+    .command_index (command_index),
     .access_grant  (store_grant),
     .access_write  (store_write),
     .access_index  (store_index),

@@ -10,6 +10,7 @@ module swz_seq (
   input  logic [63:0] cmd_data,
   output logic        cmd_ready,
   output logic        command_read,
+  output logic [8:0]  command_index,
 
   // Descriptor store
   input  logic        store_request,
@@ -46,13 +47,6 @@ module swz_seq (
 
   assign accept = cmd_valid & cmd_ready;
 
-  // The store reads at the index on cmd_data in every cycle in which
-  // cmd_ready is high, and the data are used only where a command was
-  // accepted. Its address select is then a register: selected by cmd_valid,
-  // which arrives 550 ps into the cycle, the address pins had no delay that
-  // met both their setup and their 50 ps of hold at the top (route-top-10).
-  assign command_read = cmd_ready;
-
   // ---------------------------------------------------------------------------
   // Command register
   // ---------------------------------------------------------------------------
@@ -86,9 +80,39 @@ module swz_seq (
   assign is_reserved = command_valid & (command_type == CMD_RSVD);
 
   // ---------------------------------------------------------------------------
+  // Store read
+  // ---------------------------------------------------------------------------
+  // The store reads in the cycle after each one in which cmd_ready is high,
+  // at the index held in the command register, and the data are used only
+  // where that cycle holds an accepted command. Taken from the port, the
+  // address pins had no clock arrival that met both the 550 ps input budget
+  // and the macros' hold at the top (route-top-31), so they start from
+  // registers and a PERMUTE dispatches one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_read <= 1'b0;
+    end else begin
+      command_read <= cmd_ready;
+    end
+  end
+
+  assign command_index = command_fields[8:0];
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
-  assign desc_load     = {4{is_permute}} & command_fields[19:16];
+  logic [3:0] permute_mask;
+
+  assign permute_mask = {4{is_permute}} & command_fields[19:16];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_load <= '0;
+    end else begin
+      desc_load <= permute_mask;
+    end
+  end
+
   assign op3_event     = (desc_load != '0) & (store_op == OP_RSVD);
   assign bad_cmd_event = is_reserved;
 
@@ -106,8 +130,8 @@ module swz_seq (
   // every descriptor it holds is also counted here, so at most
   // QUEUE_DEPTH + 1 credits are ever held and the queue cannot overflow.
   // cmd_ready for the next cycle is high only if one more descriptor for every
-  // partition would still fit after the command in the command register and
-  // one accepted in this cycle, whatever their masks.
+  // partition would still fit after the commands in the command and dispatch
+  // registers and one accepted in this cycle, whatever their masks.
   localparam int CREDITS = QUEUE_DEPTH + 1;
 
   logic [2:0] credit_used [4];
@@ -117,8 +141,8 @@ module swz_seq (
 
   for (genvar p = 0; p < 4; p++) begin : g_credit
     assign credit_next[p]           = credit_used[p] + 3'(desc_load[p]) - 3'(desc_done[p]);
-    assign credit_room_if_idle[p]   = credit_next[p] < 3'(CREDITS);
-    assign credit_room_if_accept[p] = credit_next[p] < 3'(CREDITS - 1);
+    assign credit_room_if_idle[p]   = credit_next[p] + 3'(permute_mask[p]) < 3'(CREDITS);
+    assign credit_room_if_accept[p] = credit_next[p] + 3'(permute_mask[p]) < 3'(CREDITS - 1);
     assign credit_busy[p]           = credit_used[p] != '0;
 
     always_ff @(posedge clk) begin
@@ -180,14 +204,14 @@ module swz_seq (
   // ---------------------------------------------------------------------------
   // Store arbitration
   // ---------------------------------------------------------------------------
-  // An APB store access takes the first cycle in which cmd_ready is low.
-  // After it has waited eight cycles, cmd_ready is held low for one cycle to
-  // give it the store.
+  // An APB store access takes the first cycle with no command read, which
+  // follows a cycle with cmd_ready low. After it has waited seven cycles,
+  // cmd_ready is held low for one cycle, so it takes the store in the ninth.
   logic [2:0] store_wait;
   logic       store_force;
 
-  assign store_grant = store_request & ~cmd_ready;
-  assign store_force = store_request & cmd_ready & (store_wait == 3'd7);
+  assign store_grant = store_request & ~command_read;
+  assign store_force = store_request & ~store_grant & cmd_ready & (store_wait == 3'd6);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,7 +255,7 @@ module swz_seq (
   // ---------------------------------------------------------------------------
   // Status
   // ---------------------------------------------------------------------------
-  assign status_part_busy  = credit_busy | part_busy | desc_load;
+  assign status_part_busy  = credit_busy | part_busy | desc_load | permute_mask;
   assign status_fill_busy  = ~fill_idle | fill_push;
   assign status_fence_wait = fence_hold | is_fence;
 

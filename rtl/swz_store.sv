@@ -4,7 +4,7 @@
 module swz_store (
   input  logic        clk,
 
-  // Command port, read in every cycle in which cmd_ready is high
+  // Command port, from the sequencer's registers
   input  logic        command_read,
   input  logic [8:0]  command_index,
 
@@ -20,8 +20,6 @@ module swz_store (
   // ---------------------------------------------------------------------------
   // Macro pins
   // ---------------------------------------------------------------------------
-  // The command index reaches the address pins through this one mux, because
-  // cmd_data arrives late in the cycle. Its select is the registered cmd_ready.
   logic [7:0]  address;
   logic [1:0]  enable;
   logic        write;

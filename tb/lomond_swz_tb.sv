@@ -337,8 +337,8 @@ module lomond_swz_tb;
             if (cycle - probe_edge > latency_worst) begin
               latency_worst = int'(cycle - probe_edge);
             end
-            if (cycle - probe_edge != 5 + BENES_RANKS) begin
-              fail($sformatf("partition %0d latency %0d cycles, expected %0d", p, cycle - probe_edge, 5 + BENES_RANKS));
+            if (cycle - probe_edge != 6 + BENES_RANKS) begin
+              fail($sformatf("partition %0d latency %0d cycles, expected %0d", p, cycle - probe_edge, 6 + BENES_RANKS));
             end
           end
         end
@@ -1073,8 +1073,8 @@ module lomond_swz_tb;
       end
     end
     if (phase_flags[PHASE_LATENCY]) begin
-      if (int'(phase_word(phase, 10)) != 5 + BENES_RANKS) begin
-        fail($sformatf("case files expect latency %0d, the package gives %0d", phase_word(phase, 10), 5 + BENES_RANKS));
+      if (int'(phase_word(phase, 10)) != 6 + BENES_RANKS) begin
+        fail($sformatf("case files expect latency %0d, the package gives %0d", phase_word(phase, 10), 6 + BENES_RANKS));
       end
       if (latency_probes != latency_issued || latency_issued == 0) begin
         fail($sformatf("%0d latency probes measured of %0d", latency_probes, latency_issued));

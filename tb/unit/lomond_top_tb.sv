@@ -7,7 +7,7 @@ module lomond_top_tb;
 
   import swz_pkg::*;
 
-  localparam int LATENCY = 5 + BENES_RANKS;
+  localparam int LATENCY = 6 + BENES_RANKS;
   localparam int CREDITS = QUEUE_DEPTH + 1;
 
   // ---------------------------------------------------------------------------
@@ -187,7 +187,7 @@ module lomond_top_tb;
         for (int p = 0; p < 4; p++) begin
           if (command[16+p]) begin
             expected_dispatch[p].push_back(desc);
-            expected_dispatch_cycle[p].push_back(cycle + 1);
+            expected_dispatch_cycle[p].push_back(cycle + 2);
             for (int k = 0; k <= int'(desc[39:32]); k++) begin
               expected_rows[p].push_back(expected_slice(p, desc, k));
               expected_first[p].push_back(k == 0 ? cycle : 0);
@@ -319,7 +319,7 @@ module lomond_top_tb;
             fail($sformatf("dispatch descriptor wrong on partition %0d", p));
           end
           if (cycle - 1 != expected_dispatch_cycle[p].pop_front()) begin
-            fail($sformatf("dispatch not one edge after accept on partition %0d", p));
+            fail($sformatf("dispatch not two edges after accept on partition %0d", p));
           end
         end
       end
@@ -618,6 +618,7 @@ module lomond_top_tb;
 
   task automatic test_full_rate();
     int errors_at_start;
+    int span;
     errors_at_start = errors;
     store_write(20, make_desc(OP_ROTATE, {7'd1, 3'd2}, 10'd8, 5'd3, 5'd1, 8'd3));
     store_write(21, make_desc(OP_STRIDE, {7'd4, 3'd0}, 10'd16, 5'd1, 5'd1, 8'd3));
@@ -639,7 +640,9 @@ module lomond_top_tb;
       end
     end
     $display("FIGURE round_robin_commands_cycles %0d", last_accept_cycle - first_accept_cycle + 1);
-    // One-slice descriptors to every partition, one per cycle
+    // One-slice descriptors to every partition, one per cycle. Five credits
+    // against the six-cycle credit loop take five commands in every six
+    // cycles once the first five are in.
     clear_accept_stats();
     clear_row_stats();
     for (int n = 0; n < 40; n++) begin
@@ -647,10 +650,14 @@ module lomond_top_tb;
     end
     wait_commands_taken();
     wait_rows_done();
-    if (accept_gaps != 0) fail("one-slice commands to all partitions stalled");
-    for (int p = 0; p < 4; p++) begin
-      if (row_count[p] != 40 || row_last[p] - row_first[p] != 39) fail("one-slice rate");
+    span = int'(last_accept_cycle - first_accept_cycle + 1);
+    if (accepted != 40 || accept_gaps != (40 - 5 + 4) / 5) begin
+      fail($sformatf("one-slice commands to all partitions: %0d in %0d cycles, %0d gaps", accepted, span, accept_gaps));
     end
+    for (int p = 0; p < 4; p++) begin
+      if (row_count[p] != 40 || int'(row_last[p] - row_first[p]) != span - 1) fail("one-slice rate");
+    end
+    $display("FIGURE one_slice_all_commands_cycles %0d", span);
     report("full_rate", errors_at_start);
   endtask
 
