@@ -213,36 +213,31 @@ on these paths in four steps:
   alone so that no net ending on a macro pin is routed again.
 
 
-3.6 Open: long wire buffers and the routed balance
---------------------------------------------------
+3.6 Long wire buffers and the routed balance
+--------------------------------------------
 
 The wire repair after the tree (``repair_clock_nets``) buffers a long
 clock wire along its straight line, and where that line crosses a
 partition the legalization moves its buffers to the strips beside it. In
 route-top-24 and route-top-28 one such hop of 122 um was routed on M2 and
 left 249.0 ps of slew at a buffer input, over the 80 ps limit
-(``make clockslew``). Rebuilding those chains along a path round the
-partition, a BUFx12f at most every 40 um, met the limit on the routed
-trees of two trials (72.6 and 84.3 ps at SS), but their branches came out
-of routing 40 to 65 ps away from the placement estimates that the latency
-trim balanced them on, and a uniform scale on the clock wires' estimate
-did not take that out (``runs/top_backend.rst``, sections 23 and 24). The
-rebuild is kept on the branch ``trial/clock-chains``. Global-route
-parasitics take only about a quarter of the branches' error out (section
-24.7 there), so the trial route-top-30 balances the tree's groups again
-in the ECO, on the routed and extracted parasitics: a group takes BUFx4
-trims when early or gives back the tree stage's trims when late, the
-count chosen to make the larger of its SS and FF errors least (24 and
-14 ps a trim). Its routed groups went from -59 to +41 ps (fifth to 95th
-percentile) to -10 to +18 ps round the mean, the four partitions from
--41 to +30 ps to -8 to +17 ps, and its final tree meets the 80 ps limit
-(72.8 ps at SS). The run is not signed off: two of the store's address
-bits left its ECO with setup and hold windows too narrow to close, and
-one port register went over its skew limit (section 25 there). The
-balance is kept on the branch ``trial/balance``. In the trial route-top-31
-the balance moves a group only as far as its launched (later) or captured
-(earlier) setup paths keep 10 ps at SS on the routed parasitics, which
-held two groups of the sequencer; sign-off's port skew then read 40.3 ps
-against 50 ps, and the routed tree again met the 80 ps limit (72.8 ps at
-SS). That run misses only at the store's input pins (section 26 there);
-its flow is on the branch ``trial/balance2``.
+(``make clockslew``). The tree stage therefore rebuilds each chain that
+crosses a partition along a path round it, a BUFx12f at most every 40 um
+(``flow/lomond_swz/cts.tcl``).
+
+The rebuilt branches came out of routing 40 to 65 ps away from the
+placement estimates that the latency trim balanced them on, and neither a
+uniform scale on the clock wires' estimate nor global-route parasitics
+took that out (``runs/top_backend.rst``, sections 23, 24.5 and 24.7). The
+ECO therefore balances the tree's groups again on the routed and extracted
+parasitics (``flow/common/clock_balance.tcl``): a group takes BUFx4 trims
+when early or gives back the tree stage's trims when late, the count
+chosen to make the larger of its SS and FF errors least (24 and 14 ps a
+trim), and it moves only as far as the setup paths that its registers
+launch (when made later) or capture (when made earlier) keep 10 ps at SS.
+In route-top-30 the balance took the routed groups from -59 to +41 ps
+(fifth to 95th percentile) to -10 to +18 ps round the mean, and the four
+partitions from -41 to +30 ps to -8 to +17 ps. The routed trees of
+route-top-30 and route-top-31 met the 80 ps limit (72.8 ps at SS), and
+sign-off's port skew read 40.3 ps against 50 ps in route-top-31
+(sections 25 and 26).

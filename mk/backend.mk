@@ -7,13 +7,13 @@
 #                             level above reads them
 # make clockslew              clock pin slew on every final layout
 
-BACKEND_STAGES := cts route eco window patch final views
+BACKEND_STAGES := cts route eco window slew patch final views
 
 .PHONY: $(BACKEND_STAGES) clockslew
 
 ifeq ($(LEVEL),)
 
-cts route eco window patch clockslew:
+cts route eco window slew patch clockslew:
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory $@ LEVEL=$$level || exit 1; \
 	done
@@ -73,7 +73,7 @@ WINDOW_lomond_swz := 1
 # A second pass reads the first pass's routed and extracted database and
 # takes what that route moved.
 ifeq ($(WINDOW_$(LEVEL)),1)
-PATCH_FROM := 8_window_2
+PATCH_FROM := 8_slew
 window: eco
 	@$(STAGE) window $(OUT)/8_window.odb \
 	  "flow/common/window.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
@@ -87,14 +87,25 @@ window: eco
 	   $(SDC_FILES) $(OUT)/8_window.odb $(OUT)/8_window.spef \
 	   $(OUT)/reports/window_drc.rpt $(BLOCK_VIEWS)" \
 	  env WINDOW_FROM=8_window WINDOW_TO=8_window_2 $(OPENROAD) flow/common/window.tcl
+
+# Repeaters on the nets that the window passes leave over the slew limit
+# (flow/common/slew.tcl)
+slew: window
+	@$(STAGE) slew $(OUT)/8_slew.odb \
+	  "flow/common/slew.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
+	   flow/common/backend_route.tcl flow/common/backend_eco.tcl \
+	   $(SDC_FILES) $(OUT)/8_window_2.odb $(OUT)/8_window_2.spef \
+	   $(OUT)/reports/window_2_drc.rpt $(BLOCK_VIEWS)" \
+	  env SLEW_FROM=8_window_2 $(OPENROAD) flow/common/slew.tcl
 else
 PATCH_FROM := 8_eco
 window: eco
+slew: window
 endif
 
 # The nets at the last route's markers are routed again; with none, the
 # database passes through.
-patch: window
+patch: slew
 	@$(STAGE) patch $(OUT)/8_patch.odb \
 	  "flow/common/patch.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
 	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/$(PATCH_FROM).odb \

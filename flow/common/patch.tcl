@@ -15,8 +15,8 @@ source $::env(FLOW_DIR)/common/backend_checks.tcl
 source $::env(FLOW_DIR)/common/backend_route.tcl
 
 set ::clock_tree_built 1
-# The stage before: 8_eco, or 8_window_2 (the window stage's second pass)
-# where the level runs that stage
+# The stage before: 8_eco, or 8_slew (the slew repeaters after the window
+# stage) where the level runs that stage
 set from $::env(PATCH_FROM)
 open_stage $from
 
