@@ -207,9 +207,13 @@ The findings are listed in the following table.
        their root, that path needed at least 130 ps at FF and at most about
        310 ps at SS, which no delay met (route-top-10, -83.3 ps of hold).
      - high
-     - The mux is selected by the registered ``cmd_ready``, so the store
-       reads in every cycle in which the port is ready. An APB store access
-       takes a cycle in which ``cmd_ready`` is low, forcing one after 8
-       cycles.
-     - ``test=apb``, ``test=peak``, sign-off timing of the routed top
-     - passes on RTL
+     - The mux is selected by a register. The index legs from the port
+       kept the same kind of window (route-top-31: -15.3 ps of setup and
+       -10.7 ps of hold at the store), so the store now reads one cycle
+       after the port, at the index in the command register, with the
+       registered ``cmd_ready`` as select, and latency is 10 cycles. An APB
+       store access takes a cycle with no command read, forcing one after
+       7 cycles of waiting.
+     - ``test=apb``, ``test=peak``, ``test=latency``, sign-off timing of
+       the routed top
+     - passes (route-top-32)

@@ -173,21 +173,23 @@ PERMUTE. It is also why the store stands beside the command pins. The input
 delay of 550 ps leaves about 360 ps from the pins to the address pins of the
 store, after uncertainty and setup.
 
-The store's address select is ``cmd_ready`` rather than the accept
-(``cmd_valid`` and ``cmd_ready``), so that no store pin depends on
-``cmd_valid``. With the accept as select, the path from ``cmd_valid`` to the
-address pins had to be at least 130 ps long at FF for the macro's 50 ps of
-hold, after 5% derate on each side of clock paths that share only their
-root, and at most about 310 ps at SS for setup, and no delay met both on the
-routed top (run route-top-10). The index legs have well over 100 ps of setup
-to spare, so their hold is met with delay cells. The cost is a store read in
-every cycle in which the command port is idle with ``cmd_ready`` high.
+The store reads one cycle after the command port, at the index held in
+the command register, with the registered ``cmd_ready`` as select, so that
+no store pin depends on a port. With the accept as select, the path from
+``cmd_valid`` to the address pins had to be at least 130 ps long at FF for
+the macro's 50 ps of hold, after 5% derate on each side of clock paths that
+share only their root, and at most about 310 ps at SS for setup, and no
+delay met both on the routed top (run route-top-10). The index legs from
+``cmd_data`` kept windows of the same kind, which the routed tops missed by
+up to 15.3 ps of setup and 10.7 ps of hold (route-top-31). The cost is one
+cycle of latency and a store read in every cycle that follows one with
+``cmd_ready`` high.
 
 The store holds 512 descriptors of 64 bits in two ``fakeram_256x64``
 single-port macros, selected by index bit 8. Commands take the store first. An
-APB store access takes the first cycle in which ``cmd_ready`` is low, and one
-that has waited 8 ``clk`` cycles holds ``cmd_ready`` low for one cycle and
-takes that cycle. The macros have no write mask, so a descriptor is written
+APB store access takes the first cycle with no command read, and one that has
+waited 7 ``clk`` cycles holds ``cmd_ready`` low for one cycle and takes the
+cycle after it. The macros have no write mask, so a descriptor is written
 through a 32-bit holding register (``STORE_LO``) and committed as 64 bits by
 the write of ``STORE_HI``.
 

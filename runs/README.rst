@@ -567,6 +567,18 @@ The whole sign-off runs that were recorded by the command are in
      - 2,893.6 cells
      - top_backend.rst, section 26
 
+   * - route-top-32
+     - lomond_swz
+     - synthesis to views from the RTL that reads the store from the command register, on route-part-10's views; tree rebuild and ECO balance merged, two window passes, slew stage (3 repeaters), final, views, sign-off (SIGNOFF OPEN, IR tool row)
+     - +5.8 (sign-off)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 20,219
+     - 2,883.4 cells
+     - top_backend.rst, section 27
+
 2 Own checks on their bad inputs
 ================================
 

@@ -1,32 +1,32 @@
 name,figure,value
-lomond_swz,bench_cycles,3066
+lomond_swz,bench_cycles,3067
 lomond_swz,bench_idle_from_ns,964.3
 lomond_swz,bench_idle_to_ns,3784.3
-lomond_swz,bench_latency_cycles,9
+lomond_swz,bench_latency_cycles,10
 lomond_swz,bench_one_slice_gbps,64
-lomond_swz,bench_peak_from_ns,1126.5
-lomond_swz,bench_peak_to_ns,2979.5
+lomond_swz,bench_peak_from_ns,1127.5
+lomond_swz,bench_peak_to_ns,2980.5
 lomond_swz,bench_throughput_gbps,256
-lomond_swz,cell_area_um2,2838.83
+lomond_swz,cell_area_um2,2883.44
 lomond_swz,core_area_um2,76504.2
 lomond_swz,die_area_um2,77543.7
 lomond_swz,excepted_endpoints,324
 lomond_swz,exceptions,12
-lomond_swz,hold_slack_ns,0.002319
+lomond_swz,hold_slack_ns,0.005233
 lomond_swz,max_delays_ns,1
 lomond_swz,period_ns,1
-lomond_swz,power_mw,456.038
-lomond_swz,setup_slack_ns,0.006181
-lomond_swz,synth_cells,8638
-lomond_swz,timed_endpoints,25008
-lomond_swz,wire_length_um,507564
-swz_part,bench_cycles,3066
+lomond_swz,power_mw,456.203
+lomond_swz,setup_slack_ns,0.005805
+lomond_swz,synth_cells,8676
+lomond_swz,timed_endpoints,25032
+lomond_swz,wire_length_um,496368
+swz_part,bench_cycles,3067
 swz_part,bench_idle_from_ns,964.3
 swz_part,bench_idle_to_ns,3784.3
-swz_part,bench_latency_cycles,9
+swz_part,bench_latency_cycles,10
 swz_part,bench_one_slice_gbps,64
-swz_part,bench_peak_from_ns,1126.5
-swz_part,bench_peak_to_ns,2979.5
+swz_part,bench_peak_from_ns,1127.5
+swz_part,bench_peak_to_ns,2980.5
 swz_part,bench_throughput_gbps,256
 swz_part,cell_area_um2,3505.78
 swz_part,core_area_um2,11824.5
@@ -35,7 +35,7 @@ swz_part,excepted_endpoints,0
 swz_part,exceptions,4
 swz_part,hold_slack_ns,0.009557
 swz_part,period_ns,1
-swz_part,power_mw,89.9879
+swz_part,power_mw,89.988
 swz_part,setup_slack_ns,0.067284
 swz_part,synth_cells,21751
 swz_part,timed_endpoints,20036
