@@ -579,6 +579,18 @@ The whole sign-off runs that were recorded by the command are in
      - 2,883.4 cells
      - top_backend.rst, section 27
 
+   * - route-top-32 flat-margin
+     - lomond_swz
+     - route-top-32's ECO database, window pass with a 12 ps register setup goal (trial, stopped after the pass: no move on u_fill_buffer.level[6])
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_backend.rst, section 27.8
+
 2 Own checks on their bad inputs
 ================================
 

@@ -27,8 +27,8 @@ item's figures, and flat timing by 4.5 ps). The figures below come from
 route-part-10 and route-top-32 (`runs/`); route-top-32 was built from
 synthesis by the flow of commit c9ed45c on the RTL of commit 86fba5c, and
 its sign-off was recorded with `--record` in `runs/signoff.csv`. The
-fresh-clone run of `.ci/run` at commit 86fba5c passed its 14 steps in 7
-minutes.
+fresh-clone run of `.ci/run` at commit 8e29fcd passed its 14 steps in 7
+minutes (the later commits change records only).
 
 The partition passes every check of the command: worst setup +67.3 ps and
 hold +9.6 ps over every corner and mode, static IR drop 0.457% (VDD) and
@@ -67,7 +67,11 @@ Open items, each in `signoff/pending` with its figure:
   on one input path, `fill_valid` to `u_fill_buffer.level[6]`, which
   sign-off reads at +5.8 ps: the flat session's port budgets follow the
   mean clock arrival of every register, the partitions' included, which
-  lies later than the top's own. Hold matches the top's own run.
+  lies later than the top's own. Hold matches the top's own run. The
+  path is a carry chain that `fill_valid` enters at its start, since
+  synthesis merged the RTL's last-stage select into the adder; a trial of
+  the window stage with a 12 ps setup goal found no move on it
+  (`runs/top_backend.rst`, section 27.8).
 - Size: 21,776 placed cells a partition against the planned 25,000; no
   allowed value of `BENES_RANKS` reaches it without added logic.
 - Four of the 50 mutants that sign-off draws survive, within its bars:
