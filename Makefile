@@ -58,6 +58,10 @@ PERIOD_lomond_swz := 1000
 ECO_swz_part      := eco
 ECO_lomond_swz    := eco_incremental
 
+# Files that an ECO script sources beyond the stages' shared ones, inputs of
+# its stage
+ECO_SOURCES_eco_incremental := flow/common/clock_balance.tcl
+
 # Each level's flow runs at a pinned thread count, whatever THREADS the
 # caller gives, since the results depend on it: at 8 threads the
 # partition's detailed placement mirrored one cell more than at 7, and
@@ -93,6 +97,7 @@ export BLOCKS       := $(BLOCKS_$(LEVEL))
 export BLOCK_MACROS := $(foreach block,$(BLOCKS),$(MACROS_$(block)))
 export CLOCK_PERIOD := $(PERIOD_$(LEVEL))
 ECO_SCRIPT          := flow/common/$(ECO_$(LEVEL)).tcl
+ECO_SOURCES         := $(ECO_SOURCES_$(ECO_$(LEVEL)))
 export SDC          ?= flow/sdc/$(LEVEL)_func.sdc
 
 # The mode's SDC and the files it sources

@@ -59,7 +59,7 @@ eco: route
 	@$(STAGE) eco $(OUT)/8_eco.odb \
 	  "$(ECO_SCRIPT) $(HOOKS)/route.tcl $(BACKEND_TCL) \
 	   flow/common/backend_route.tcl flow/common/backend_eco.tcl \
-	   flow/common/clock_balance.tcl \
+	   $(ECO_SOURCES) \
 	   $(SDC_FILES) $(OUT)/8_route.odb \
 	   $(OUT)/8_route.spef $(BLOCK_VIEWS)" \
 	  $(OPENROAD) $(ECO_SCRIPT)
