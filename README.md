@@ -74,6 +74,12 @@ Open items, each in `signoff/pending` with its figure:
   (`runs/top_backend.rst`, section 27.8).
 - Size: 21,776 placed cells a partition against the planned 25,000; no
   allowed value of `BENES_RANKS` reaches it without added logic.
+- One reset register, `u_dispatch_3.part_rst_n`, drives the `rst_sync_n`
+  input of all four partitions, where the interface and register
+  reference places one beside each partition: the synthesis attribute that
+  keeps the four apart names a module that the flat elaboration does not
+  have (`runs/top_backend.rst`, section 27.9). Timing passes on that input;
+  the fix needs the top rebuilt from synthesis.
 - Four of the 50 mutants that sign-off draws survive, within its bars:
   three leave a partition's root clock gate open (stuck enables in
   `u_dispatch_2` and `u_dispatch_3`, and `gate_off` inverted in the wake
