@@ -27,8 +27,8 @@ item's figures, and flat timing by 4.5 ps). The figures below come from
 route-part-10 and route-top-32 (`runs/`); route-top-32 was built from
 synthesis by the flow of commit c9ed45c on the RTL of commit 86fba5c, and
 its sign-off was recorded with `--record` in `runs/signoff.csv`. The
-fresh-clone run of `.ci/run` at commit 8e29fcd passed its 14 steps in 7
-minutes; a second one runs at the head of this line of commits.
+fresh-clone runs of `.ci/run` at commits 8e29fcd and 2a52271 passed
+their 14 steps in 7 minutes each (later commits change this README only).
 
 The partition passes every check of the command: worst setup +67.3 ps and
 hold +9.6 ps over every corner and mode, static IR drop 0.457% (VDD) and
