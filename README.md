@@ -28,7 +28,7 @@ route-part-10 and route-top-32 (`runs/`); route-top-32 was built from
 synthesis by the flow of commit c9ed45c on the RTL of commit 86fba5c, and
 its sign-off was recorded with `--record` in `runs/signoff.csv`. The
 fresh-clone runs of `.ci/run` at commits 8e29fcd and 2a52271 passed
-their 14 steps in 7 minutes each (later commits change this README only).
+their 14 steps in 7 minutes each (later commits change records only).
 
 The partition passes every check of the command: worst setup +67.3 ps and
 hold +9.6 ps over every corner and mode, static IR drop 0.457% (VDD) and
