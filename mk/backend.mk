@@ -131,6 +131,10 @@ final: patch
 	    -rd def_file=$(OUT)/final.def -rd png_file=$(OUT)/$(LEVEL)_final.png \
 	    -rd lef_list=$(OUT)/lefs.txt
 
+# Hand-off constraints: one resolved SDC per mode, which refers to no file
+# outside the view set.
+MODES := func shift
+
 views: final
 	@$(STAGE) views $(OUT)/$(LEVEL).lef \
 	  "flow/common/views.tcl flow/common/settings.tcl flow/common/load.tcl \
@@ -138,6 +142,14 @@ views: final
 	   $(OUT)/final_ss.spef $(OUT)/final.gds" \
 	  sh -c 'for corner in ss ff tt; do \
 	    CORNER=$$corner $(OPENROAD) flow/common/views.tcl || exit 1; done'
+	@$(STAGE) mode_sdc $(OUT)/$(LEVEL)_$(lastword $(MODES)).sdc \
+	  "flow/common/mode_sdc.tcl flow/common/settings.tcl flow/common/load.tcl \
+	   $(SDC_FILES) $(OUT)/final.odb" \
+	  sh -c 'for mode in $(MODES); do \
+	    MODE=$$mode SDC=flow/sdc/$(LEVEL)_$$mode.sdc \
+	      $(OPENROAD) flow/common/mode_sdc.tcl || exit 1; \
+	    MODE=$$mode SDC=$(OUT)/$(LEVEL)_$$mode.sdc CHECK=1 \
+	      $(OPENROAD) flow/common/mode_sdc.tcl || exit 1; done'
 
 # -----------------------------------------------------------------------------
 # Clock pin slew

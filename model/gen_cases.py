@@ -83,6 +83,8 @@ PHASE_SWEEP_CORE = 0x080
 PHASE_IDLE       = 0x100
 PHASE_LATENCY    = 0x200
 PHASE_STORE_WAIT = 0x400
+PHASE_STREAM     = 0x800
+PHASE_NO_STALL   = 0x1000
 
 PHASE_WORDS = 16
 NO_CHECK = 0
@@ -465,7 +467,8 @@ def case_mixed():
 
 
 # -----------------------------------------------------------------------------
-# one_slice: one-slice descriptors in all four partitions
+# one_slice: one-slice descriptors in all four partitions, then the credit
+# phases
 # -----------------------------------------------------------------------------
 def case_one_slice():
     c = Case("one_slice", 104)
@@ -486,7 +489,57 @@ def case_one_slice():
     c.wait_rows()
     c.phase["rate"] = promised_slices_per_cycle(permutes)
     c.end_phase()
+
+    credit_phases(c)
     return c
+
+
+# -----------------------------------------------------------------------------
+# Credit phases: the ready decision counts each accepted command by its own
+# type and mask
+# -----------------------------------------------------------------------------
+def credit_phases(c):
+    rng = c.random
+    four, two, ten = range(32, 64), range(64, 96), range(96, 112)
+    descriptors = {}
+    for entries, slices in ((four, 4), (two, 2), (ten, 10)):
+        for entry in entries:
+            descriptors[entry] = bounded_descriptor(rng, random_op(rng), slices, 0, top_window(63))
+
+    c.begin_phase()
+    c.load(descriptors, [(0, 64)])
+    c.end_phase()
+
+    # Three FILLs wait for their lines, so the queue has room for one more.
+    # Four-slice PERMUTEs to the partitions in turn, one offered in every
+    # cycle, name no FILL and are each taken in the cycle offered.
+    permutes = []
+    c.begin_phase(PHASE_FULL_RATE | PHASE_STREAM | PHASE_NO_STALL, warm=32, tail=32)
+    for partition in range(3):
+        c.command(fill_command(partition, 100 + partition, 1))
+    for number in range(400):
+        c.permute(rng.choice(four), 1 << number % 4)
+        permutes.append((1 << number % 4, 4))
+    c.fill_wait_cmd()
+    for _ in range(3):
+        c.fill_line(c.random_line())
+    c.wait_rows()
+    c.phase["rate"] = promised_slices_per_cycle(permutes)
+    c.end_phase()
+
+    # Lengths 2, 2, 2, 10 in turn at each partition, shifted by one command
+    # from one partition to the next: four slices on average.
+    lengths = (2, 2, 2, 10)
+    permutes = []
+    c.begin_phase(PHASE_FULL_RATE | PHASE_STREAM, warm=32, tail=32)
+    for number in range(400):
+        partition = number % 4
+        slices = lengths[(number // 4 + partition) % 4]
+        c.permute(rng.choice(two if slices == 2 else ten), 1 << partition)
+        permutes.append((1 << partition, slices))
+    c.wait_rows()
+    c.phase["rate"] = promised_slices_per_cycle(permutes)
+    c.end_phase()
 
 
 # -----------------------------------------------------------------------------

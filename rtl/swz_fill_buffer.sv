@@ -46,40 +46,18 @@ module swz_fill_buffer (
   end
 
   // ---------------------------------------------------------------------------
-  // Level and ready
+  // Pointers, level and ready
   // ---------------------------------------------------------------------------
-  // The level counts every accepted line, the one in the input register
-  // included. fill_ready is registered, so it is decided for the worst case
-  // of this cycle's accept, which enters only the last mux.
-  logic [6:0] level_up;
-  logic [6:0] level_down;
-  logic       room_if_accept;
-  logic       room_if_idle;
-
-  assign level_up       = level + 7'd1;
-  assign level_down     = level - 7'd1;
-  assign room_if_idle   = (level < 7'(LINES)) | read_enable;
-  assign room_if_accept = (level < 7'(LINES - 1)) | ((level == 7'(LINES - 1)) & read_enable);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      level      <= '0;
-      fill_ready <= 1'b0;
-    end else begin
-      fill_ready <= accept ? room_if_accept : room_if_idle;
-      case ({accept, read_enable})
-        2'b10:   level <= level_up;
-        2'b01:   level <= level_down;
-        default: level <= level;
-      endcase
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Pointers
-  // ---------------------------------------------------------------------------
+  // The pointers count lines written to and read from the macros. The level
+  // counts every accepted line, the one in the input register included, so
+  // it is their difference plus input_valid, all from registers. fill_ready
+  // is registered, so it is decided for the worst case of this cycle's
+  // accept, which enters only the last mux: fill_valid, late from the port
+  // budget, reaches nothing but that mux and input_valid.
   logic [6:0] write_pointer;
   logic [6:0] read_pointer;
+  logic       room_if_accept;
+  logic       room_if_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,6 +66,18 @@ module swz_fill_buffer (
     end else begin
       write_pointer <= write_pointer + 7'(input_valid);
       read_pointer  <= read_pointer + 7'(read_enable);
+    end
+  end
+
+  assign level          = write_pointer - read_pointer + 7'(input_valid);
+  assign room_if_idle   = (level < 7'(LINES)) | read_enable;
+  assign room_if_accept = (level < 7'(LINES - 1)) | ((level == 7'(LINES - 1)) & read_enable);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= accept ? room_if_accept : room_if_idle;
     end
   end
 

@@ -131,7 +131,8 @@ module swz_seq (
   // QUEUE_DEPTH + 1 credits are ever held and the queue cannot overflow.
   // cmd_ready for the next cycle is high only if one more descriptor for every
   // partition would still fit after the commands in the command and dispatch
-  // registers and one accepted in this cycle, whatever their masks.
+  // registers and the one accepted in this cycle, each counted against the
+  // partitions that its own mask names.
   localparam int CREDITS = QUEUE_DEPTH + 1;
 
   logic [2:0] credit_used [4];
@@ -226,27 +227,44 @@ module swz_seq (
   // ---------------------------------------------------------------------------
   // Command ready
   // ---------------------------------------------------------------------------
-  // cmd_valid and the type bits of cmd_data arrive late, so they only steer
-  // the last mux in front of the register.
-  logic ready_if_idle;
-  logic ready_if_accept;
-  logic accept_fence;
+  // The command accepted in this cycle counts by its own type and mask: a
+  // PERMUTE against the partitions that it names, a FILL against the queue,
+  // a FENCE holds cmd_ready low, and a reserved command counts against
+  // nothing. Room after each case is prepared from registered state, and
+  // cmd_valid with the type and mask bits of cmd_data, which arrive late
+  // from the port budget, only steer the muxes in front of the register.
+  logic       ready_common;
+  logic       ready_if_idle;
+  logic [3:0] credit_room_after_permute;
+  logic       ready_after_permute;
+  logic       ready_after_fill;
+  logic       ready_after_accept;
 
-  assign ready_if_idle   = (credit_room_if_idle == 4'hf)
-                         & fill_room_if_idle
-                         & ~fence_hold_next
-                         & ~store_force;
-  assign ready_if_accept = (credit_room_if_accept == 4'hf)
-                         & fill_room_if_accept
-                         & ~fence_hold_next
-                         & ~store_force;
-  assign accept_fence    = cmd_data[63:62] == CMD_FENCE;
+  assign ready_common        = ~fence_hold_next & ~store_force;
+  assign ready_if_idle       = (credit_room_if_idle == 4'hf) & fill_room_if_idle & ready_common;
+  assign ready_after_fill    = (credit_room_if_idle == 4'hf) & fill_room_if_accept & ready_common;
+
+  for (genvar p = 0; p < 4; p++) begin : g_room
+    assign credit_room_after_permute[p] = cmd_data[16 + p] ? credit_room_if_accept[p]
+                                                           : credit_room_if_idle[p];
+  end
+
+  assign ready_after_permute = (credit_room_after_permute == 4'hf) & fill_room_if_idle & ready_common;
+
+  always_comb begin
+    case (cmd_data[63:62])
+      CMD_PERMUTE: ready_after_accept = ready_after_permute;
+      CMD_FILL:    ready_after_accept = ready_after_fill;
+      CMD_FENCE:   ready_after_accept = 1'b0;
+      default:     ready_after_accept = ready_if_idle;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else if (accept) begin
-      cmd_ready <= ready_if_accept & ~accept_fence;
+      cmd_ready <= ready_after_accept;
     end else begin
       cmd_ready <= ready_if_idle;
     end

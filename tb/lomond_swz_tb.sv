@@ -68,6 +68,8 @@ module lomond_swz_tb;
   localparam int PHASE_IDLE       = 8;
   localparam int PHASE_LATENCY    = 9;
   localparam int PHASE_STORE_WAIT = 10;
+  localparam int PHASE_STREAM     = 11;
+  localparam int PHASE_NO_STALL   = 12;
 
   // ---------------------------------------------------------------------------
   // Timing
@@ -354,7 +356,7 @@ module lomond_swz_tb;
     bit tail;
     warm = 1'b1;
     tail = 1'b0;
-    if (phase_flags[PHASE_PEAK]) begin
+    if (phase_flags[PHASE_PEAK] || phase_flags[PHASE_STREAM]) begin
       for (int p = 0; p < 4; p++) begin
         if (delivered(p) < warm_slices) begin
           warm = 1'b0;
@@ -393,6 +395,9 @@ module lomond_swz_tb;
   int      cmd_held       = 0;
   bit      cmd_ready_seen = 1'b0;
   longint  cmd_stalls     = 0;
+  int      cmd_accepts    = 0;
+  longint  accept_first   = -1;
+  longint  accept_last    = -1;
   int      sweep_steps    = 0;
   int      sweep_done     = 0;
 
@@ -483,6 +488,11 @@ module lomond_swz_tb;
     if (entry[80 + CMD_FLAG_STEP]) begin
       sweep_steps++;
     end
+    cmd_accepts++;
+    if (accept_first < 0) begin
+      accept_first = cycle;
+    end
+    accept_last = cycle;
     last_progress = cycle;
   endfunction
 
@@ -1018,6 +1028,9 @@ module lomond_swz_tb;
     warm_slices = int'(phase_word(phase, 1));
     tail_slices = int'(phase_word(phase, 2));
     cmd_stalls = 0;
+    cmd_accepts = 0;
+    accept_first = -1;
+    accept_last = -1;
     phase_accesses = 0;
     store_accesses = 0;
     busy_count = 0;
@@ -1046,7 +1059,7 @@ module lomond_swz_tb;
     real    rate;
     real    gbps;
     longint span;
-    if (phase_flags[PHASE_PEAK] || phase_flags[PHASE_BLOCK_RATE]) begin
+    if (phase_flags[PHASE_PEAK] || phase_flags[PHASE_BLOCK_RATE] || phase_flags[PHASE_STREAM]) begin
       span = window_stop - window_start;
       if (window_start < 0 || window_stop < 0 || span <= 0) begin
         fail("no measurement window");
@@ -1067,8 +1080,10 @@ module lomond_swz_tb;
           if (window_lines < span - FILL_LINES) begin
             fail($sformatf("fill port took %0d lines in %0d cycles", window_lines, span));
           end
-        end else begin
+        end else if (phase_flags[PHASE_BLOCK_RATE]) begin
           $display("FIGURE one_slice_gbps %.1f", gbps);
+        end else begin
+          $display("stream rate: %0d slices in %0d cycles, %.1f GB/s", window_slices, span, gbps);
         end
       end
     end
@@ -1087,6 +1102,14 @@ module lomond_swz_tb;
       end
       $display("FIGURE idle_from_ns %.1f", mark_start_ns);
       $display("FIGURE idle_to_ns %.1f", mark_stop_ns);
+    end
+    // Every command of the phase is taken in the cycle in which it is
+    // offered, so N commands sent back to back take N cycles.
+    if (phase_flags[PHASE_NO_STALL]) begin
+      $display("%0d commands accepted in %0d cycles, %0d stalls", cmd_accepts, accept_last - accept_first + 1, cmd_stalls);
+      if (cmd_accepts == 0 || cmd_stalls != 0 || accept_last - accept_first + 1 != cmd_accepts) begin
+        fail($sformatf("%0d commands took %0d cycles with %0d stalls", cmd_accepts, accept_last - accept_first + 1, cmd_stalls));
+      end
     end
     if (phase_flags[PHASE_STORE_WAIT]) begin
       $display("%0d command stalls for %0d store accesses of %0d APB accesses", cmd_stalls, store_accesses, phase_accesses);

@@ -26,7 +26,7 @@ file copy -force $level_dir/final_$corner.spef $level_dir/${level}_$corner.spef
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
-  foreach extension {gds v sdc} {
+  foreach extension {gds v} {
     file copy -force $level_dir/final.$extension $level_dir/$level.$extension
   }
 }

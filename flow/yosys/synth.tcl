@@ -54,9 +54,15 @@ read_slang --ignore-assertions --top $top {*}$::env(RTL)
 hierarchy -check -top $top
 
 # Each partition's reset register stays beside its own partition. Flattened,
-# the four are equal and would merge into one that drives all four.
+# the four are equal and would merge into one that drives all four. read_slang
+# gives one module whose nets carry the instance path, and the selection must
+# find all four registers.
 yosys proc
-yosys setattr -set keep 1 swz_dispatch/w:part_rst_n %ci1 {swz_dispatch/t:$*dff*} %i
+if {$top eq "lomond_swz"} {
+  set reset_registers [list $top/w:u_dispatch_*.part_rst_n %ci1 "$top/t:\$*dff*" %i]
+  yosys select -assert-count 4 {*}$reset_registers
+  yosys setattr -set keep 1 {*}$reset_registers
+}
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc
 
