@@ -6,11 +6,12 @@ Lomond-swz integration notes
 =======
 
 Lomond-swz is placed on the west edge of a 128x128 systolic array, with its
-east edge abutting the rows of the array. It is 152 x 480 um and is delivered
-as one hard block. The ports, formats and registers are specified in the
-Lomond-swz interface and register reference, and the structure and budgets in
-the Lomond-swz specification. These notes cover what an integrator needs beyond
-them.
+east edge abutting the rows of the array, and is delivered as one hard block.
+The ports, formats and registers are specified in the Lomond-swz interface and
+register reference, and the structure and budgets in the Lomond-swz
+specification. The outline and regions are given in section 9.1 of the
+specification and the pin spans in section 9.3, and the LEF view carries the
+same outline. These notes cover what an integrator needs beyond them.
 
 The ports leave the block on the edges given in the following table.
 
@@ -43,8 +44,10 @@ The block uses M1 to M9. M8 and M9 carry only its power grid and bump pads.
 
 The fill and command ports follow the valid/ready rule of section 2 of the
 interface and register reference, and both ready outputs come from registers.
-The APB port is an APB3 slave. Each access crosses into ``clk`` and back, so it
-takes 4 to 16 ``pclk`` cycles (section 9.1 of that reference).
+The APB port is an APB3 slave. An access crosses into ``clk`` and back, which
+takes the number of ``pclk`` edges given in section 9.1 of that reference. An
+access that meets a core reset does not cross, and the slave ends it by
+itself with ``apb_pslverr``.
 
 3 Programming descriptors
 =========================
@@ -73,6 +76,12 @@ register reference). The usual sequences are the following:
   names the fill engine waits until every accepted FILL has received and
   written all its lines, so the DMA must deliver them.
 
+Lines may run at most 64 ahead of their FILL commands, and FILL commands at
+most four ahead of their lines. ``fill_ready`` stays low while 64 lines wait
+for their FILLs, and ``cmd_ready`` stays low while four FILLs wait for their
+lines (sections 7 and 8.1 of the interface and register reference). A DMA must
+not wait on one port for the other beyond that.
+
 A FENCE also flushes the staging registers of the partitions that it names, so
 that no line staged before it is served after it.
 
@@ -80,13 +89,13 @@ that no line staged before it is served after it.
 ===========
 
 Each partition delivers one slice per cycle, 256 GB/s for the block, when the
-descriptors sent to it average at least four slices and the DMA presents a
-command every cycle. A PERMUTE to several partitions counts once. With APB
-store traffic during the stream the average must be at least five slices, and
-FILL and FENCE commands take command cycles as well. One-slice descriptors in
-all partitions give 64 GB/s for the block. Fill lines are accepted at one per
-cycle while the 64-line fill buffer has room, and fills never slow the row
-outputs.
+descriptors sent to it and the command stream meet the conditions of section
+8.2 of the interface and register reference. A partition without a free
+credit holds ``cmd_ready`` low for every command, so the DMA must not send
+one partition work faster than it runs. FILL and FENCE commands take command
+cycles as well. One-slice descriptors in all partitions give 64 GB/s for the
+block. Fill lines are accepted at one per cycle while the 64-line fill buffer
+has room, and fills never slow the row outputs.
 
 6 Clocks
 ========
@@ -103,14 +112,15 @@ the specification.
 
 ``rst_n`` resets the core and ``preset_n`` the APB slave. Both are active low
 and asynchronous, and each is synchronized inside the block. Each must be held
-low for at least 4 ``pclk`` periods (40 ns) while both clocks run. At power-up,
-start both clocks, hold both resets for at least that long and release them in
-any order.
+low for at least 4 ``pclk`` periods (40 ns at 100 MHz) while both clocks run.
+At power-up, start both clocks, hold both resets for at least that long and
+release them in any order.
 
 Either reset may also be applied alone. ``rst_n`` alone drops all commands,
 queued descriptors and fill lines and clears ``CTRL`` and ``ERROR``, but keeps
-the descriptor store. The DMA must therefore send the fill lines again for any
-FILL that was accepted before the reset. ``preset_n`` alone abandons an APB
+the descriptor store. The DMA must therefore send again every line not yet
+known to be written, including lines sent ahead of a FILL that had not been
+accepted, together with their FILL commands. ``preset_n`` alone abandons an APB
 access in progress and leaves commands, fills and row outputs running. Section
 10.1 of the interface and register reference gives the exact effects.
 
@@ -159,9 +169,9 @@ and chain 36 to its ``pclk`` domain. Chains 0 to 35 shift on ``clk`` and chain
 The block runs from one supply, 0.70 V nominal. VDD and VSS bumps alternate at
 50 um pitch over the whole outline, 30 in all, on pads of M9. Their positions
 and the rule for which rail each carries are given in section 10.3 of the
-specification. Peak power is estimated at 188 mW in section 10.1 of the
-specification. The IR limit of 3% at 1.25 times peak counts from the bumps, so
-the drop in the chip's grid above them is outside it.
+specification, and the peak power in section 10.1. The IR limit of 3% at 1.25
+times peak counts from the bumps, so the drop in the chip's grid above them is
+outside it.
 
 10 Hand-off views
 =================
@@ -185,7 +195,10 @@ They are given in the following table.
    * - SPEF
      - parasitics for each corner
    * - SDC
-     - constraints for modes ``func`` and ``shift``
+     - one resolved file per mode and level, written by ``make views`` from
+       the final layout (``build/lomond_swz/lomond_swz_func.sdc`` and
+       ``build/lomond_swz/lomond_swz_shift.sdc`` for the block, and the same
+       for ``swz_part``). Each is self-contained and refers to no other file.
 
 Which views have been built, and which levels are signed off, is stated at the
 front of the repository beside its table of targets and results.

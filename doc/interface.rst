@@ -211,7 +211,7 @@ should be written as zero.
      - Accepted with no effect, and sets ``ERROR.BAD_CMD``
 
 Commands dispatch in the order accepted. A PERMUTE with an empty mask and a
-FENCE that names nothing are accepted with no effect.
+FENCE that names nothing have no effect on the partitions or the fill engine.
 
 The descriptor index in ``cmd_data[8:0]`` is captured in every cycle, and the
 descriptor store is read at that index in the next cycle wherever
@@ -311,22 +311,55 @@ accepted FILL has been written into its bank.
 
 An accepted PERMUTE reaches a partition's descriptor queue three cycles after
 it is accepted. Each partition holds up to 4 queued descriptors beside the
-one it is running. ``cmd_ready`` is high only when every partition and the
-fill engine's queue can take the command accepted in that cycle, whatever its
-type and mask. It is also low while a FENCE holds, while an APB store access
-takes the store cycle (section 9.3), and in reset.
+one it is running, and has five credits, one for each. A PERMUTE takes one
+credit of each partition that it names at the edge that accepts it. The
+credit is free again for a command accepted ``BENES_RANKS`` edges before the
+edge that loads the descriptor's last slice into the row output register. A
+FILL takes one of the four entries of the fill engine's queue at the edge
+that accepts it. The entry is free again for a command accepted at the edge
+after the one that reads the FILL's last line from the fill buffer. FENCE and
+reserved commands take neither.
+
+``cmd_ready`` is low in a cycle in which one of the following holds, and high
+in every other cycle:
+
+- a partition has no free credit;
+- the fill engine's queue has no free entry;
+- a FENCE holds (section 8.3);
+- an APB store access that has waited 7 cycles holds it low for one cycle
+  (section 9.3);
+- the core is in reset (section 10.1).
+
+Credits and queue entries count every command accepted up to the start of
+the cycle, each by its own type and mask. A PERMUTE counts against the
+partitions that it names and a FILL against the queue.
 
 8.2 Full rate
 -------------
 
 The command port and the store give at most one descriptor per cycle, and a
 PERMUTE to several partitions counts once. Each partition delivers one slice
-per cycle, back to back, when the descriptors sent to it average at least
-four slices and the command stream keeps pace. With APB store traffic the
-average must be at least five slices. One-slice descriptors in all four
-partitions give one slice per cycle for the block, 64 GB/s. One-slice PERMUTEs
-that name all four partitions are taken at five in every six cycles, since the
-five credits of a partition cover a credit loop of six cycles.
+per cycle, back to back, when the following hold:
+
+- the descriptors sent to it average at least four slices, or at least five
+  while APB store accesses run;
+- no run of ``k`` consecutive descriptors sent to it holds fewer than
+  ``4k - 8`` slices;
+- the command stream keeps pace.
+
+The command stream keeps pace when it offers each partition its next descriptor
+early enough to be accepted at least ``6 + BENES_RANKS`` edges before the edge
+that follows the partition's previous slice (section 8.4), and on average
+offers no partition more than one slice of work per cycle. A partition without
+a free credit holds ``cmd_ready`` low for every command (section 8.1), so a
+partition that is offered work faster than it runs stops the others. PERMUTEs
+sent to the four partitions in turn, one per cycle, keep pace when each
+partition's descriptors average four slices.
+
+One-slice descriptors in all four partitions give one slice per cycle for the
+block, 64 GB/s. One-slice PERMUTEs that name all four partitions are taken at
+five in every six cycles, since the five credits of a partition cover a
+credit loop of six cycles.
 
 8.3 FENCE
 ---------
@@ -339,6 +372,14 @@ then sends ``flush`` to every named partition, which clears both staging
 valid flags, and raises ``cmd_ready`` again. A command accepted after the
 FENCE reaches each partition after the flush.
 
+A partition becomes idle at the edge after the one that loads its last slice
+into the row output register. The fill engine becomes idle at the edge that
+writes its last line into a bank. ``cmd_ready`` is high again after the later
+of two edges: the third edge after the one that accepts the FENCE, and the
+second edge after the last named unit becomes idle. Another condition of
+section 8.1 can hold it low for longer. A FENCE that names nothing therefore
+holds ``cmd_ready`` low for three cycles.
+
 A FENCE waits as long as a named FILL waits for its fill lines.
 
 8.4 Latency
@@ -347,8 +388,10 @@ A FENCE waits as long as a named FILL waits for its fill lines.
 Latency is counted from the ``clk`` edge that accepts a PERMUTE on an idle
 block to the edge that loads its first slice into the row output register,
 after which ``row_valid`` is high. It is ``6 + BENES_RANKS`` cycles for every
-operation, 10 at the chosen ``BENES_RANKS`` of 4. The stages are listed in the
-following table.
+operation, 10 at the chosen ``BENES_RANKS`` of 4. On a busy partition, a
+descriptor's first slice is loaded at the later of ``6 + BENES_RANKS`` edges
+after its acceptance and one edge after the partition's previous slice. The
+stages are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -378,10 +421,13 @@ following table.
 9.1 Transfers
 -------------
 
-The APB port is an APB3 slave. Every access crosses into the ``clk`` domain
-and back, so ``apb_pready`` rises between 4 and 16 ``pclk`` cycles after the
-access phase starts. ``apb_paddr[1:0]`` are ignored. ``apb_prdata`` is zero
-in a write and in any access that ends with ``apb_pslverr``.
+The APB port is an APB3 slave. An access crosses into the ``clk`` domain and
+back, so it completes 5 to 17 ``pclk`` edges after the edge that ends its setup
+phase. While the ``pclk`` side sees the core in reset (section 10.1), the slave
+answers by itself. An access that starts then is not passed to the ``clk``
+domain and completes with ``apb_pslverr`` one edge after the edge that ends its
+setup phase, with no wait state. ``apb_paddr[1:0]`` are ignored. ``apb_prdata``
+is zero in a write and in any access that ends with ``apb_pslverr``.
 
 9.2 Address map
 ---------------
@@ -460,9 +506,9 @@ waits 8 cycles.
 
 Each reset is synchronized into its own domain by two flip-flops and into
 the other domain by two more, and the logic behind it uses synchronous
-resets. Each reset must be held low for at least 4 ``pclk`` periods (40 ns)
-while both clocks run. The following table gives what a reset of one domain
-alone does.
+resets. Each reset must be held low for at least 4 ``pclk`` periods (40 ns at
+100 MHz) while both clocks run. The following table gives what a reset of one
+domain alone does.
 
 .. list-table::
    :header-rows: 1
@@ -470,28 +516,34 @@ alone does.
    * - Reset
      - Effect
    * - ``rst_n``
-     - ``cmd_ready``, ``fill_ready`` and ``row_valid`` low; descriptor queues,
-       credits, fill buffer, fill engine, FENCE and staging valid flags
-       cleared; ``CTRL`` and ``ERROR`` cleared; every partition's root clock
-       gate held open. The store contents, the holding register and the
-       bank contents keep their values. An APB access started while it is applied ends with
-       ``apb_pslverr`` and is never performed, even where its setup phase
-       begins before the ``pclk`` side has seen the reset. One pending when it asserts either completes
-       normally, performed once, or ends with ``apb_pslverr``, and it is
-       never performed after ``rst_n`` ends.
+     - ``cmd_ready`` and ``fill_ready`` are low after the fourth ``clk`` edge
+       that follows the fall of ``rst_n``, and ``row_valid`` after the fifth,
+       counting one edge that a synchronizer may lose. A command or fill line
+       accepted at one of those edges is dropped. The descriptor queues,
+       credits, fill buffer, fill engine, FENCE, staging valid flags, ``CTRL``
+       and ``ERROR`` are cleared, and every partition's root clock gate is
+       held open. The store contents, the holding register and the bank
+       contents keep their values. An APB access started while ``rst_n`` is
+       applied ends with ``apb_pslverr`` and is never performed, even where
+       its setup phase begins before the ``pclk`` side has seen the reset. One
+       pending when ``rst_n`` asserts either completes normally, performed
+       once, or ends with ``apb_pslverr``, and it is never performed after
+       ``rst_n`` ends.
    * - ``preset_n``
-     - ``apb_pready`` and ``apb_pslverr`` low; the APB handshake on both sides
-       cleared. An access in progress is abandoned, and the ``clk`` side
-       starts no access until ``preset_n`` has ended. Commands, fills and
-       row outputs go on.
+     - ``apb_pready`` and ``apb_pslverr`` are low, and the APB handshake is
+       cleared on both sides. An access in progress is abandoned and may
+       already have been performed. One that its master holds through
+       ``preset_n`` is served as an access that starts when ``preset_n`` ends.
+       The ``clk`` side starts no access until ``preset_n`` has ended.
+       Commands, fills and row outputs go on.
 
-An access that ends without ``apb_pslverr`` has been performed exactly once.
-One that ends with ``apb_pslverr`` while ``rst_n`` is applied may or may not
-have been performed. The ``pclk`` side sees ``rst_n`` through a synchronizer,
-so an access that starts up to 3 ``pclk`` cycles after ``rst_n`` ends can
-still end with ``apb_pslverr``; software reads ``ID`` until it answers
-without an error. No port accepts a transfer while the logic behind it is
-in reset.
+An access that ends without ``apb_pslverr`` has been performed exactly once,
+unless its master held it through ``preset_n``. One that ends with
+``apb_pslverr`` while ``rst_n`` is applied may or may not have been
+performed. The ``pclk`` side sees ``rst_n`` through a synchronizer, so an
+access that starts up to 3 ``pclk`` cycles after ``rst_n`` ends can still end
+with ``apb_pslverr``. Software therefore reads ``ID`` until it answers without
+an error. No port accepts a transfer while the logic behind it is in reset.
 
 10.2 Modes
 ----------
@@ -534,6 +586,8 @@ following table.
        a mix.
    * - APB store access and a command in one cycle
      - The command is served; the access waits, at most 8 cycles.
+   * - ``ERROR`` bit set by a command while a write of 1 clears it
+     - The bit stays set.
 
 12 Partition ports
 ==================

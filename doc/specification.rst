@@ -18,7 +18,8 @@ Lomond-swz interface and register reference. This document gives the structure,
 timing, floorplan, power and test plan behind it.
 
 The levels are listed in the following table. Cell counts are the requirements'
-estimates and will be replaced by the first synthesis figures.
+planned figures. The synthesized and placed counts are given in the run record
+"First synthesis and the choice of network ranks".
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ estimates and will be replaced by the first synthesis figures.
    * - Level
      - Module
      - Copies
-     - Cells, estimate
+     - Cells, planned
      - SRAM macros
    * - top
      - ``lomond_swz``
@@ -54,9 +55,8 @@ were chosen from the first synthesis, because they bring the partition
 nearest its planned size. The run record "First synthesis and the choice of
 network ranks" gives the counts.
 
-The figures in this document are derived or estimated, and none is measured
-yet. Estimates are marked as such, and the runs will replace them with measured
-figures.
+Figures in this document are derived, estimated or measured. Estimates are
+marked as such, and a measured figure names the run that made it.
 
 2 Partition
 ===========
@@ -139,7 +139,7 @@ ROTATE and STRIDE are network permutations. SHIFT ``a`` is routed as ROTATE
 the slice fetches, with zeros shifted in, because a lane-granular shift across
 two windows needed a second bank read for each slice that did not continue a
 stream. That broke one slice per cycle for some mixes of operations (section
-5). Each operation now needs one window per slice. Op 3 runs as ROTATE, and the
+5). Each operation needs one window per slice. Op 3 runs as ROTATE, and the
 top flags it when it dispatches the descriptor.
 
 2.6 Row output register and clock gates
@@ -199,10 +199,16 @@ the write of ``STORE_HI``.
 The sequencer takes accepted commands in order. A PERMUTE loads its descriptor
 into the dispatch register beside each partition that its mask names, at the
 edge after acceptance. Each partition has five credits, one for each queue
-entry and one for the running descriptor. A credit is taken when a descriptor
-is dispatched and returned by ``desc_done``, so a descriptor always finds room
-in the queue. ``cmd_ready`` is high only when all partitions and the queue of
-the fill engine can take the next command, whatever its type and mask.
+entry and one for the running descriptor. A credit is taken when a PERMUTE that
+names the partition is accepted and returned by ``desc_done``, so a descriptor
+always finds room in the queue. Out of reset, ``cmd_ready`` is high whenever
+every partition has a free credit, the queue of the fill engine has a free
+entry, no FENCE holds and no APB store access forces its cycle (section 8.1 of
+the interface and register reference). The command accepted in a cycle counts
+by its own type and mask, a PERMUTE against the partitions that it names and a
+FILL against the queue. The room after each type is prepared from registers,
+and the type and mask bits of ``cmd_data``, which arrive late from the port
+budget, only select among them in front of the ``cmd_ready`` register.
 
 A FENCE holds ``cmd_ready`` low until all named partitions are idle and, where
 named, the fill engine is idle. The sequencer then sends ``flush`` to each
@@ -239,16 +245,18 @@ partition. That register loads only lines for its own partition and drives
 --------------------------------
 
 The APB3 slave runs on ``pclk``. The registers ``ID``, ``CTRL``, ``STATUS`` and
-``ERROR`` and the store are in the ``clk`` domain, so each access crosses into
-``clk`` and back. The slave loads the address, direction and write data into
-held registers, which are not reset, and then toggles a request. The ``clk``
-side sees the request through a two-flop synchronizer, performs the access,
-loads a read data register and toggles an acknowledge, which returns through a
-two-flop synchronizer. The held registers and the read data register are stable
-whenever the other side samples them, so they cross without synchronizers. The
-slave serves any cycle with ``apb_psel`` and ``apb_penable`` high that it has
-not yet answered, so an access whose setup phase fell in ``preset_n`` is served
-once that reset is over. Section 7.2 gives the behaviour under reset.
+``ERROR`` and the store are in the ``clk`` domain, so an access crosses into
+``clk`` and back, except one that meets a core reset (section 7.2). The slave
+loads the address, direction and write data into held registers, which are not
+reset, and then toggles a request. The ``clk`` side sees the request through a
+two-flop synchronizer, performs the access, loads a read data register and
+toggles an acknowledge, which returns through a two-flop synchronizer. The held
+registers and the read data register are stable whenever the other side samples
+them, so they cross without synchronizers. The slave serves any cycle with
+``apb_psel`` and ``apb_penable`` high that it has not yet answered. An access
+that its master holds through ``preset_n`` is therefore served as a new access
+once that reset is over, and may be performed twice (section 10.1 of the
+interface and register reference). Section 7.2 gives the behaviour under reset.
 
 3.5 Reset synchronizers and scan ports
 --------------------------------------
@@ -301,11 +309,8 @@ the following table, with the place of each.
 With R = 4, the chosen value, the latency is 10 cycles. R = 2 gives 8 and
 R = 3 gives 9, so all allowed values meet the limit of 10 cycles. There is no priming read.
 
-The store's address pins start from the command register. Taken straight from
-``cmd_data``, whose 550 ps input budget leaves them less than half a cycle,
-they had no clock arrival at the macros that met both setup at SS and the
-macros' hold at FF (runs route-top-10 to route-top-31, in the top's back-end
-record), and the register costs one cycle of latency.
+The store's address pins start from the command register (section 3.1), which
+costs one cycle of latency.
 
 Two paths span the spine in one cycle. Edge 1 to 2 carries the read data of the
 store to four dispatch registers, and the fill bus carries a line from its
@@ -324,7 +329,8 @@ Each partition delivers 32 lanes of 16 bits per cycle, 64 B. Four partitions at
 1.0 GHz give 256 GB/s. The fill port carries 64 B per cycle, 64 GB/s.
 
 Each partition delivers one slice per cycle, back to back, for any mix of
-operations, provided the following hold:
+operations, under the conditions of section 8.2 of the interface and register
+reference. They follow from these points:
 
 - Each slice needs one window, and a window reads in one cycle, so
   the read side never stalls.
@@ -337,9 +343,17 @@ operations, provided the following hold:
 - An APB store access takes at most one store cycle and is held off by
   commands for at most 8 cycles. With APB store traffic, descriptors must
   average at least five slices.
-- The queue covers the credit loop. A credit is held for the slices of its
-  descriptor and about four cycles more, so two credits cover four-slice
-  descriptors. Each partition has five.
+- The credits cover the credit loop and a limited backlog. A credit is held
+  from the acceptance of its PERMUTE until ``BENES_RANKS`` edges before the
+  descriptor's last slice reaches the row outputs. On a partition without a
+  backlog that is ``n + 5`` cycles for ``n`` slices, so four-slice
+  descriptors at full rate hold three of the five credits. A partition
+  without a free credit holds ``cmd_ready`` low for every command, so the
+  backlog that short descriptors need after a long one is limited. The limit
+  of 8 slices short of four per descriptor comes from simulation of streams
+  sent to the partitions in turn, with four slices per descriptor on average.
+  Every tried stream within it ran at 256.0 GB/s, and streams that fell 9 or
+  more slices short gave as little as 213 GB/s.
 
 One-slice descriptors in all four partitions give one slice per cycle for the
 whole block, 64 GB/s, because the command port then limits the rate.
@@ -502,31 +516,27 @@ reference leaves it open. Because the ``pclk`` side sees ``rst_n`` through its
 synchronizer, this also holds for up to three ``pclk`` cycles after ``rst_n``
 has ended.
 
-The earlier scheme loaded the toggle of each side from the synchronized toggle
-of the other side on reset. While both resets were applied, the three toggle
-flops then rotated for as long as the resets lasted, and after ``preset_n``
-alone the request could return to an old value that the core took as a new
-request. Holding both toggles at 0 removes both faults.
-
-The ``pclk`` side answers within 16 ``pclk`` cycles at the minimum clock ratio.
-A request reaches the ``clk`` side within 3 ``clk`` cycles, waits at most 8 for
-the store and takes about 3 more to perform the access and toggle the
-acknowledge, 14 ``clk`` cycles or 3.5 ``pclk`` cycles at a ratio of four. With
-one ``pclk`` cycle to toggle the request, 3 for the synchronizer of the
+The ``pclk`` side raises ``apb_pready`` within 16 ``pclk`` edges of the edge
+that ends the setup phase at the minimum clock ratio, so the transfer completes
+within 17. A request reaches the ``clk`` side within 3 ``clk`` cycles, waits at
+most 8 for the store and takes about 3 more to perform the access and toggle
+the acknowledge, 14 ``clk`` cycles or 3.5 ``pclk`` cycles at a ratio of four.
+With one ``pclk`` cycle to toggle the request, 3 for the synchronizer of the
 acknowledge and 1 for ``apb_pready``, the response comes within about 9
 ``pclk`` cycles.
 
 7.3 Minimum reset length
 ------------------------
 
-Each reset must be held low for at least 4 ``pclk`` periods (40 ns) while both
-clocks run. The length is set by the slowest clearing, which is the request
-toggle in the ``pclk`` domain after ``rst_n``. A two-flop synchronizer can lose
-its first sampling edge to metastability, and then needs two more edges before
-its output is low. One further edge clears the toggle. The toggle is therefore
-at 0 no later than 4 ``pclk`` periods after ``rst_n`` falls. The ``clk`` side
-cannot sample it before ``rst_n`` has risen and passed its own synchronizer, at
-least two ``clk`` edges later, so it always samples the cleared toggle.
+Each reset must be held low for at least 4 ``pclk`` periods (40 ns at 100 MHz)
+while both clocks run. The length is set by the slowest clearing, which is the
+request toggle in the ``pclk`` domain after ``rst_n``. A two-flop synchronizer
+can lose its first sampling edge to metastability, and then needs two more
+edges before its output is low. One further edge clears the toggle. The toggle
+is therefore at 0 no later than 4 ``pclk`` periods after ``rst_n`` falls. The
+``clk`` side cannot sample it before ``rst_n`` has risen and passed its own
+synchronizer, at least two ``clk`` edges later, so it always samples the
+cleared toggle.
 
 The other clearings that each reset needs are given in the following table,
 with the edges that the minimum length guarantees at a clock ratio of four.
@@ -609,11 +619,10 @@ valid flags. All gates have their test enable on ``test_mode``, which mode
 
 Standard-cell power in the idle state, with clocks running and the APB polling,
 must be at most 15% of full load. This document takes full load as the
-standard-cell power of the peak load, which is the stricter reading, about 10.5
-mW on the present estimate. With all root gates closed, only the clock tree of
-the top up to the gates, its ungated registers, the APB slave and leakage draw
-power. The figure is measured on the final netlist with the activity of the
-idle run.
+standard-cell power of the peak load (section 10.1), which is the stricter
+reading. With all root gates closed, only the clock tree of the top up to the
+gates, its ungated registers, the APB slave and leakage draw power. The figure
+is measured on the final netlist with the activity of the idle run.
 
 9 Floorplan
 ===========
@@ -621,13 +630,11 @@ idle run.
 9.1 Outline and regions
 -----------------------
 
-The die was planned at 152 x 480 um. After the first synthesis the partition
-grew to 112.32 x 108.0 um (section 9.2), so the die as placed is 152.928 x
-498.42 um, a ratio of 3.26 to 1, with 10.8 um channels. Edges are snapped to
-the 0.432 um column and 2.16 um band pitches so that partition pins land on the
-top's M4 and M5 tracks. Data flow from north to south in the top and from west
-to east in the partitions. The regions as placed are given in the following
-table.
+The block is 152.928 x 507.060 um, 77,543.7 um2, a ratio of 3.32 to 1. Its LEF
+view carries the same outline. Edges are snapped to the 0.432 um column and
+2.16 um band pitches so that partition pins land on the top's M4 and M5
+tracks. Data flow from north to south in the top and from west to east in the
+partitions. The regions are given in the following table, in um.
 
 .. list-table::
    :header-rows: 1
@@ -640,58 +647,51 @@ table.
        P2 at y 120.96 to 228.96, P3 at y 2.16 to 110.16
      - ``swz_part`` copies in row order
    * - channels
-     - 10.8 um between partitions
-     - repeaters of the top
+     - 10.8 between partitions
+     - wires of the top, with no cell rows
    * - east strip
      - x 148.61 to 152.93
      - port buffers for ``row_*``
    * - north cap
-     - y 466.56 to 498.42
-     - fill buffer macros (y 468.72 to 496.72, pins facing west) and the fill
-       port register
+     - y 466.56 to 507.06
+     - fill buffer macros in one row (x 41.47 to 144.33, y 473.04 to 501.04,
+       pins facing west), the fill port registers in the two bands above them
+       and the line registers in the two bands below them
    * - west spine
      - x 0 to 36.29
-     - descriptor store macros in one column at the north end (y 412.56 to
-       497.76), command register, sequencer, APB slave and
-       synchronizers, and one interface group beside each partition
-       (dispatch register, fill bus register, ``rst_sync_n`` register, clock
-       enable register and root clock gate)
+     - descriptor store macros in one column at the north end (y 421.20 to
+       506.40), command register, sequencer, APB slave and synchronizers, and
+       one interface group beside each partition (dispatch register, fill bus
+       register, ``rst_sync_n`` register, clock enable register and root
+       clock gate)
 
-The width is the spine, a partition and the strip, 36.29 + 112.32 + 4.32 =
-152.93 um. The height is four partitions, three channels and the cap, with
-two-row margins. The plan's 4 x 104 + 3 x 10 + 34 = 480 um no longer holds four
-108 um partitions. The fill bus register sits at the spine's north end and in
-the P0 to P1 channel rather than in the cap, where the turn of the 512 read-data
-wires leaves no room. The channels stay within the 12 um limit. The spine is 36 um wide for
-the store macros (16.72 um) with their logic beside them, and for the vertical
-tracks of the fill bus (section 12). The cap is 34 um high, enough for the 28
-um fill buffer macros with the fill port and output registers beside them.
+The width is the spine, a partition and the strip, 36.288 + 112.32 + 4.32 =
+152.928 um. The height is the first band of 2.16 um, which holds the core's
+two-row margin, four partitions and three channels (4 x 108.0 + 3 x 10.8 =
+464.4 um), and the cap. The cap is 40.5 um high. It holds the band above the
+north partition's halo, two bands of line registers, the 28 um fill buffer
+macros with their halo, two bands of fill port registers and the two-row margin
+of the core. The channels stay within the 12 um limit. The spine is 36.29 um
+wide for the store macros (16.72 um) with their logic beside them, and for the
+vertical tracks of the fill bus (section 12).
 
 9.2 Partition
 -------------
 
-A partition is 112 x 104 um, 11,648 um2. Its eight banks of 8.36 x 33.6 um take
-2,247 um2. At about 0.1 um2 a cell, 25,000 cells take about 2,500 um2, so the
-utilization (cells, taps and macros over the area) is 41% at the synthesis
-estimate. Placed utilization must be 46%, 5,358 um2, which leaves 3,111 um2 for
-cells, 24% above the estimate. That covers the 8 to 24% that scan, repair and
-the clock tree add. The outline is set again after the first synthesis, so that
-the placed utilization is 46%.
-
-The first synthesis (run record "First synthesis and the choice of network
-ranks") gave 21,759 cells of 2,772 um2 at four ranks. At 112.32 x 103.68 um the
-placed utilization was 47.8%, so the outline was set to 112.32 x 108.0 um
-(11,824 um2 of core), which places at 45.9%. The bank field's channel is then
-108.0 - 67.2 = 40.8 um high.
+A partition is 112.32 x 108.0 um, with 11,824 um2 of core inside its margins.
+Its eight banks of 8.36 x 33.6 um take 2,247 um2. The first synthesis (run
+record "First synthesis and the choice of network ranks") gave 21,759 cells
+of 2,772 um2 at four ranks, and the height of 108.0 um places them, with the
+taps and banks, at 45.9% of the core against the required 46%.
 
 The banks stand in two rows of four at the west side, banks 0 to 3 along the
 north edge and banks 4 to 7 along the south edge, so lanes 0 to 15 are in the
 north half as the rows are. The banks are mirrored in pairs, so that the pins
 of two banks face one shared pin channel. The two rows take 2 x 33.6 = 67.2 um
-of the height and leave a channel of 36.8 um between them. The banks block M1
-to M4, and M5 runs north to south, so each net that crosses the bank field from
-west to east must use that channel. The write input register and the bank
-address registers are placed in it.
+of the height and leave a channel of 108.0 - 67.2 = 40.8 um between them. The
+banks block M1 to M4, and M5 runs north to south, so each net that crosses the
+bank field from west to east must use that channel. The write input register
+and the bank address registers are placed in it.
 
 The following table counts the nets that cross a north to south cut through the
 bank field, at each of its columns. Read addresses are counted as if they came
@@ -721,8 +721,8 @@ from the logic east of the field, which is the worst case.
      - 64
      - 576
 
-The planned channel gives 36.8 / 0.048 = 766 M4 tracks, so the worst cut uses
-75% of M4 (the placed 40.8 um give 850 tracks, 68%), and the M2 tracks in the cell rows of the channel take part of the load. A
+The channel gives 40.8 / 0.048 = 850 M4 tracks, so the worst cut uses 68% of
+M4, and the M2 tracks in the cell rows of the channel take part of the load. A
 92 um partition would leave 24.8 um, 516 M4 tracks, fewer than the worst cut
 needs.
 
@@ -747,37 +747,45 @@ of each edge are given in the following table.
      - Use
    * - block east
      - 2,052 (``row_data``, ``row_valid``)
-     - 4 x 104 um, in front of the partitions
-     - 8,664 on M4
-     - one in 4.2
+     - 4 x 108 um, in front of the partitions
+     - 9,000 on M4
+     - one in 4.4
    * - block north
      - 580 (fill and command)
-     - 152 um
-     - 3,166 on M5
-     - one in 5.5
+     - x 0.86 to 144.33 um
+     - 2,989 on M5
+     - one in 5.2
    * - block west
      - 162 (APB, clocks, resets, test)
-     - 480 um
-     - 10,000 on M4
-     - one in 62
+     - in groups along the 507 um edge
+     - 10,563 on M4
+     - one in 65
    * - partition east
      - 513 (``row_data``, ``row_valid``)
-     - 104 um
-     - 2,166 on M4
-     - one in 4.2
+     - 108 um
+     - 2,250 on M4
+     - one in 4.4
    * - partition west
      - 584 (descriptor, credit, bank write, clock, reset, test)
-     - 104 um
-     - 2,166 on M4
-     - one in 3.7
+     - 108 um
+     - 2,250 on M4
+     - one in 3.9
 
-The row pins of each partition sit in row order along its 104 um, and the row
-ports of the block sit opposite them across the east strip. On the
+The row pins of each partition sit in row order along its 108 um, and the row
+ports of the block sit level with them across the east strip. On the
 partition's west edge the write data of banks 0 and 4 enter beside their own
 rows, and the write data of the other six banks and the control pins enter
 opposite the band between the bank rows, so that no write data turns at the
-west column's corners. The command pins
-sit at the west end of the north edge, above the store.
+west column's corners. The command pins sit at the west end of the north
+edge, above the store column (x 0.86 to 17.58 um), and the fill pins of each
+fill buffer macro stand over the macro and the channel west of it.
+
+The west pins stand in groups. The APB port, ``pclk``, ``preset_n`` and the
+``pclk`` scan chain form a column that rises from the channel under P0.
+``clk``, ``rst_n``, ``test_mode`` and ``scan_en`` stand at the middle channel.
+The scan ports of each partition stand level with its own scan pins, and the
+ports of the top's four ``clk`` chains below them. No west pin stands beside
+the store column.
 
 The partitions route signals on M1 to M5, and their power grid reaches M6. The
 top routes signals up to M7. M8 and M9 carry power only.
@@ -789,9 +797,11 @@ top routes signals up to M7. M8 and M9 carry power only.
 ---------------
 
 Peak load is back-to-back STRIDE permutations of random data in all four
-partitions, with fill at full rate. Its power is estimated in the following
-table from the requirements' macro figures and an estimate of the standard
-cells. The power run on the final netlist will replace it.
+partitions, with fill at full rate. Its power on the final netlists of run
+route-top-32, with each macro at the requirements' figure, is given in the
+following table. The standard cells are measured at TT with the activity of
+the testbench's peak run (``make idle_power``). The figure rests on
+typical-only SRAM views and is an estimate in that sense.
 
 .. list-table::
    :header-rows: 1
@@ -812,25 +822,20 @@ cells. The power run on the final netlist will replace it.
      - 8
      - 2 mW
      - 16 mW
-   * - standard cells, estimate
-     - 112,000
+   * - standard cells
+     - 120,320
      -
-     - about 70 mW
+     - 110.0 mW
    * - block
      -
      -
-     - about 188 mW
+     - 228.0 mW
 
-Over the 72,960 um2 of the die this is about 2.6 W/mm2. A partition draws about
-24 mW of macros and, sharing the cell estimate by cell count, about 16 mW of
-cells, about 3.4 W/mm2 over its outline.
-
-The power run of the final netlists (run route-top-19) gives 227.2 mW with
-each macro at the requirements' figure: 45.4 mW a partition (21.4 mW of
-cells) and 23.5 mW of the top's own cells. The kit's SRAM models draw
-5.38 mW at their two clock pins at 1.0 GHz, and the sign-off command adds
-the requirements' figure to that, so its power check reads 455.5 mW. The
-project's own IR check (``make ir_spec``) runs at the requirements' figures.
+This is about 2.9 W/mm2 over the 77,543.7 um2 of the block. The sign-off
+command's power check reads 456.2 mW for the same run, because it adds the
+requirements' figure to each macro's power in the kit's model (5.38 mW at 1.0
+GHz). The project's own IR check (``make ir_spec``) runs at the requirements'
+figures.
 
 10.2 IR drop
 ------------
@@ -839,13 +844,13 @@ Static IR drop must be at most 3% per rail at 1.25 times peak power. Drop
 scales with current, so the limit is 3% / 1.25 = 2.4% at the measured peak. The
 levels' drops add, and the 2.4% is shared as 1.8% (12.6 mV) at the top, from
 the bumps to the M6 pins of the partitions and to the cells of the top, and
-0.6% (4.2 mV) inside a partition, from its M6 pins to its cells. At 188 mW and
-0.70 V the block draws 269 mA, about 18 mA for each of the 15 VDD bumps, so the
-share of the top allows about 0.7 ohm from a bump to the pins of a partition.
-Spreading from a single feed point on M8 and M9, at 0.4 ohm a square, takes
-about 0.4 ohm of that before vias and M7. Each bump pad therefore feeds every
-M9 strap of its rail under it, along the pad's length (modelled as points 2 um
-apart in the sign-off configuration).
+0.6% (4.2 mV) inside a partition, from its M6 pins to its cells. At the peak
+power of section 10.1 and 0.70 V the block draws 326 mA, about 22 mA for each
+of the 15 VDD bumps, so the share of the top allows about 0.6 ohm from a bump
+to the pins of a partition. Spreading from a single feed point on M8 and M9, at
+0.4 ohm a square, takes about 0.4 ohm of that before vias and M7. Each bump pad
+therefore feeds every M9 strap of its rail under it, along the pad's length
+(modelled as points 2 um apart in the sign-off configuration).
 
 10.3 Bumps and grid
 -------------------
@@ -854,8 +859,8 @@ VDD and VSS bumps alternate in a checkerboard at 50 um pitch from (25, 25),
 over the whole outline. Columns at x = 25, 75 and 125 um and rows at y = 25 to
 475 um give 3 x 10 = 30 bumps, 15 for each rail. The bump at column ``i`` and
 row ``j`` (both from 0) is VDD when ``i + j`` is even. Each bump is a pad of
-about 16 um on M9. The pads of the top row (y = 475 um) are cut back to the die
-edge, 5 um above their centres.
+about 16 um on M9. The top row (y = 475 um) lies 24 um inside the north edge,
+so every pad is at full length.
 
 The grid layers of each level are given in the following table.
 
@@ -889,8 +894,18 @@ The grid layers of each level are given in the following table.
 
 All flops are scan flops, and all clock gates have their test enable on
 ``test_mode``. Chains never mix clock domains and never end on a synchronizer's
-first stage. Where a chain passes from one clock branch to another, a lockup
-latch is placed between them. The chains are given in the following table.
+first stage. They are stitched after placement. The flops of each clock are
+cut by height into one band per chain, and each chain runs east along the
+upper half of its band and back west along the lower half, so that both of
+its ends lie near the west edge. A chain therefore passes between branches of
+its clock tree, behind different clock gates, wherever its flops lie.
+
+No lockup latch is placed, and latches are kept out of mapping and repair. A
+hop from one clock branch to another is an ordinary scan input path in mode
+``shift``, where every clock gate is open. Hold repair after the clock tree,
+and in the later repair stages, reads the constraints with ``scan_en`` left
+free, so it repairs the hold of these paths too, and sign-off checks hold in
+mode ``shift`` at every corner. The chains are given in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -88,14 +88,33 @@ def full_rate_condition(permutes, store_traffic=False):
 
     ``permutes`` lists (mask, slices) of the PERMUTE commands of the stream.
     Every partition that receives descriptors must average at least four
-    slices per descriptor, five while APB store accesses run.
+    slices per descriptor, five while APB store accesses run, and no run of
+    ``k`` consecutive descriptors to it, taken cyclically over the repeated
+    stream, may hold fewer than ``4k - 8`` slices.
     """
     least = 5 if store_traffic else 4
     for partition in range(PARTITIONS):
         counts = [slices for mask, slices in permutes if mask >> partition & 1]
         if counts and sum(counts) < least * len(counts):
             return False
+        if longest_shortfall(counts) > FULL_RATE_SHORTFALL:
+            return False
     return True
+
+
+# Slices by which a run of descriptors may fall short of four per descriptor
+FULL_RATE_SHORTFALL = 8
+
+
+def longest_shortfall(counts):
+    """Largest shortfall of four slices per descriptor over any cyclic run."""
+    worst = 0
+    for start in range(len(counts)):
+        shortfall = 0
+        for step in range(len(counts)):
+            shortfall += 4 - counts[(start + step) % len(counts)]
+            worst = max(worst, shortfall)
+    return worst
 
 
 def promised_slices_per_cycle(permutes, other_commands=0, store_traffic=False):
@@ -104,11 +123,19 @@ def promised_slices_per_cycle(permutes, other_commands=0, store_traffic=False):
     A stream that meets the full-rate condition runs every partition it uses
     at one slice per cycle. Otherwise the command port, one command per cycle,
     bounds the rate, which for one-slice descriptors is one slice per cycle.
+    A stream whose averages meet the condition while a run of descriptors
+    falls too far short has no promised rate and raises ValueError.
     """
     used = [p for p in range(PARTITIONS) if any(m >> p & 1 for m, _ in permutes)]
     per_partition = [sum(s for m, s in permutes if m >> p & 1) for p in range(PARTITIONS)]
     if full_rate_condition(permutes, store_traffic):
         return float(len(used))
+    least = 5 if store_traffic else 4
+    averages_met = all(sum(s for m, s in permutes if m >> p & 1)
+                       >= least * sum(1 for m, _ in permutes if m >> p & 1) for p in used)
+    if averages_met:
+        raise ValueError(f"a run of descriptors falls more than {FULL_RATE_SHORTFALL} slices "
+                         f"short of four per descriptor, and no rate is promised")
     commands = len(permutes) + other_commands
     period = max(commands, max(per_partition))
     return sum(per_partition) / period

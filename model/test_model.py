@@ -7,7 +7,7 @@ from swz_model import (
     ADDR_CTRL, ADDR_ERROR, ADDR_ID, ADDR_STATUS, ERROR_BAD_CMD, ERROR_OP3, ID_VALUE,
     LANES, OP_RESERVED, OP_ROTATE, OP_SHIFT, OP_STRIDE, STATUS_FENCE_WAIT,
     STATUS_FILL_BUSY, Block, Descriptor, OrderError, fence_command, fill_command,
-    full_rate_condition, gbps, int_to_line, latency_cycles, line_to_int,
+    full_rate_condition, gbps, longest_shortfall, int_to_line, latency_cycles, line_to_int,
     permute_command, permute_lanes, promised_slices_per_cycle, reserved_command,
     stride_source, window, window_lanes,
 )
@@ -410,6 +410,27 @@ def test_store_traffic_needs_five_slices():
 def test_one_slice_descriptors_give_64_gbps():
     stream = [(1 << p, 1) for p in range(4)]
     assert gbps(promised_slices_per_cycle(stream)) == 64.0
+
+
+def in_turn(lengths):
+    """PERMUTEs to the partitions in turn, shifted by one command a partition."""
+    return [(1 << p, lengths[(number + p) % len(lengths)])
+            for number in range(len(lengths)) for p in range(4)]
+
+
+def test_short_runs_within_eight_slices_are_full_rate():
+    for lengths in ((2, 2, 2, 10), (1, 2, 2, 11), (1, 1, 2, 12), (2, 2, 2, 2, 12),
+                    (3,) * 7 + (11,)):
+        assert full_rate_condition(in_turn(lengths)), lengths
+        assert gbps(promised_slices_per_cycle(in_turn(lengths))) == 256.0
+
+
+def test_runs_more_than_eight_slices_short_promise_nothing():
+    for lengths in ((1, 1, 1, 13), (1, 1, 1, 9, 4, 4, 4, 8)):
+        assert longest_shortfall([s for m, s in in_turn(lengths) if m == 1]) == 9
+        assert not full_rate_condition(in_turn(lengths)), lengths
+        with pytest.raises(ValueError):
+            promised_slices_per_cycle(in_turn(lengths))
 
 
 def test_broadcast_permute_counts_once():
