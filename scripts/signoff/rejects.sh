@@ -56,6 +56,11 @@ reject ir_margin \
   SIGNOFF_DIR=$cases/ir_over \
   tclsh scripts/signoff/ir_margin.tcl
 
+reject mode_sdc \
+  FLOW_DIR=flow LEVEL=swz_part LEVEL_DIR=build/swz_part MODE=func CHECK=1 \
+  SDC=$cases/mode_sdc_source/swz_part_func.sdc \
+  $road flow/common/mode_sdc.tcl
+
 # The top's run adds the partition's drops, so they are taken from the
 # check's own run where it has one.
 mkdir -p "$out/ir_spec"
