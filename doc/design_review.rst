@@ -37,9 +37,11 @@ The findings are listed in the following table.
        stalls on the credit loop.
      - high
      - Full rate is specified for descriptors that average at least four
-       slices per partition, five with APB store traffic, with a PERMUTE to
-       several partitions counted once. Five credits per partition cover the
-       credit loop.
+       slices per partition, five with APB store traffic, where no run of
+       ``k`` descriptors holds fewer than ``4k - 8`` slices, with a PERMUTE
+       to several partitions counted once. Five credits per partition cover
+       the credit loop, and the ready decision counts each accepted command
+       by its own type and mask.
      - ``test=peak``, ``test=mixed``, ``test=apb``, ``test=one_slice``
      - passes
    * - DR-2 Stale staged data

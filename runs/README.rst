@@ -591,6 +591,18 @@ The whole sign-off runs that were recorded by the command are in
      - \-
      - top_backend.rst, section 27.8
 
+   * - route-part-11
+     - swz_part
+     - rebuilt from synthesis on a new machine, GDS, views with one SDC per mode, SIGNOFF PASS
+     - +67.2 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 25,030
+     - 11,824 core, 45.90% placed
+     - partition_backend.rst, section 12
+
 2 Own checks on their bad inputs
 ================================
 

@@ -529,3 +529,42 @@ TT on the peak load, 191,190 um of wire, 3,505.8 um2 of cells, 20,036
 timed endpoints. ``make clockslew LEVEL=swz_part`` read 52.0 ps at SS,
 45.0 at TT and 43.5 at FF (80 ps allowed), ``make pins_order`` found no
 pin misplaced, and ``make utilization`` read 45.90% placed.
+
+12 Rebuild on a new machine (route-part-11)
+===========================================
+
+The build folder of route-part-10 was not available on the machine of this
+run, so the partition was built again from synthesis with
+``make views LEVEL=swz_part`` (7 threads) at commit 79879a1 and its views
+stage repeated at f157b42, which only adds the per-mode SDC views.
+Synthesis gave the same netlist when repeated at f157b42 (every later stage
+up to date by digest). As in run clean-1, the tree stage's detailed
+placement mirrored 4,452 cells against 4,451 in route-part-10, so the
+database is a new one. Timing per stage (ps):
+
+.. code-block:: text
+
+   Stage      WNS ss    TNS ss   hold ff
+   6_place     -         -        -
+   7_cts       88.5      0.0      7.5
+   8_route     68.7      0.0     -0.0
+   8_eco       67.5      0.0      9.0
+   9_final     76.2      0.0      9.0
+
+The detailed route fell 7,508, 1,030, 670, 72, 36, 35, 35, 5 (six passes),
+2 and 0, and took 2,805 s. The ECO took 1,243 s. Global routing had no
+overflow (231,820 um).
+
+``make signoff_swz_part THREADS=4`` gave SIGNOFF PASS with 27 checks, and
+its record check passed against route-part-10's row of ``signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS swz_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   ir     drop/VDD 0.45729 % (at most 0.6), drop/VSS 0.49971 % (at most 0.6)
+   slack  setup/func/SS +0.092195 ns, output_setup/func/SS +0.067216 ns, hold/func/TT +0.016405 ns, hold +0.009004 ns
+   clocks port_skew/func/SS/clk 0.019677 ns (at most 0.05), slew/func/TT 29.64 ps (at most 60)
+
+Figures: 89.98 mW at TT on the peak load, 3,506.1 um2 of cells, 191,170 um
+of wire, 20,036 timed endpoints. The mode views ``swz_part_func.sdc`` and
+``swz_part_shift.sdc`` were written and read back on the final database.
