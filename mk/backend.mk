@@ -2,7 +2,7 @@
 # backend.mk : clock tree, routing, GDS and hand-off views
 # -----------------------------------------------------------------------------
 # make final LEVEL=swz_part   tree, route, ECO, fill, final views and GDS
-# make views LEVEL=swz_part   LEF, Liberty, GDS, netlist, SPEF and SDC
+# make views LEVEL=swz_part   LEF, Liberty, GDS, netlist, SPEF and SDC per mode
 # make final                  every level, each with its views before the
 #                             level above reads them
 # make clockslew              clock pin slew on every final layout

@@ -568,3 +568,6 @@ its record check passed against route-part-10's row of ``signoff.csv``:
 Figures: 89.98 mW at TT on the peak load, 3,506.1 um2 of cells, 191,170 um
 of wire, 20,036 timed endpoints. The mode views ``swz_part_func.sdc`` and
 ``swz_part_shift.sdc`` were written and read back on the final database.
+
+``make clockslew LEVEL=swz_part`` read 52.4 ps at SS, 45.6 at TT and 44.1
+at FF in both modes, on 6,019 tree pins (80 ps allowed).

@@ -18,68 +18,58 @@ by the final stage (`make final`).
 
 ## Status
 
-The partition `swz_part` is **signed off**: run `route-part-10` gives
-SIGNOFF PASS with 26 checks on the sources of this commit. The block as a
-whole is **not signed off**: the top's run `route-top-32` gives SIGNOFF
-OPEN, with 27 checks passed and only static IR open, as a `tool:` row, and
-two of the project's own checks miss (IR margin, which inherits that
-item's figures, and flat timing by 4.5 ps). The figures below come from
-route-part-10 and route-top-32 (`runs/`); route-top-32 was built from
-synthesis by the flow of commit c9ed45c on the RTL of commit 86fba5c, and
-its sign-off was recorded with `--record` in `runs/signoff.csv`. The
-fresh-clone runs of `.ci/run` at commits 8e29fcd and 2a52271 passed
-their 14 steps in 7 minutes each (later commits change records only).
+The partition `swz_part` is **signed off**: run `route-part-11`, rebuilt
+from synthesis on a new machine, gives SIGNOFF PASS with 27 checks on the
+sources of this commit (setup +67.2 ps, hold +9.0 ps, port skew 19.7 ps,
+IR 0.457% and 0.500%; `runs/partition_backend.rst`, section 12). The block
+as a whole is **not signed off**.
 
-The partition passes every check of the command: worst setup +67.3 ps and
-hold +9.6 ps over every corner and mode, static IR drop 0.457% (VDD) and
-0.500% (VSS) against its 0.6% share, clocks, electrical, routing with no
-marker, DRC and LVS (`runs/partition_backend.rst`, sections 10 and 11).
+The RTL of commit 9a7f939 changes the top in two places. The sequencer's
+`cmd_ready` counts each accepted command by its own type and mask, where
+it counted every command as a PERMUTE to every partition and as a FILL,
+which halved the rate with three FILLs waiting for their lines. The fill
+buffer's level is the pointers' difference, so that `fill_valid` reaches
+only two registers. Synthesis now also keeps one reset register beside
+each partition. The bench's `test=one_slice` run holds two phases that
+fail on the old RTL (400 PERMUTEs in 802 cycles at 128 GB/s, and 241 GB/s
+for lengths 2, 2, 2, 10) and pass on this one (400 in 400 at 256.0 GB/s,
+and 256.0 GB/s). `signoff run --only lock,design,bench,coverage,mutants`
+passes at both levels on these sources.
 
-The top reads the descriptor store one cycle after the command port, from
-the sequencer's command register, since the store's address pins, fed
-straight from the 550 ps command budget, had no macro clock arrival that
-met both their setup and their hold (runs route-top-10 to route-top-31).
-Latency is now 10 cycles, the requirements' limit. Its clock tree
-rebuilds the wire buffer chains that crossed the partitions round them,
-and the ECO balances the tree's groups again on the routed parasitics
-(`doc/clock_trees.rst`, section 3.6), so the routed tree meets the SDC's
-80 ps clock-path slew limit (62.4 ps at SS), which route-top-28 missed at
-249.0 ps. A stage after the window passes puts repeaters on routed nets
-over the slew limit (`flow/common/slew.tcl`). Sign-off of route-top-32
-meets every slack item: setup +5.8 ps at SS, hold +14.8 ps at SS, +12.0
-ps at TT and +5.2 ps at FF in both modes, with port skew 37.8 ps, clocks,
-electrical, routing with no marker, DRC and LVS passing
-(`runs/top_backend.rst`, section 27).
+Run route-top-33 builds this commit's top from synthesis on route-part-11's
+views (`runs/top_backend.rst`, section 28). After its ECO and window stages
+it read setup +13.6 ps at SS and hold +10.4 ps at SS and +3.7 ps at FF on
+the flow's own extraction. Its sign-off had not been run when these
+figures were written.
+
+The layout figures of the top in the table below come from route-top-32,
+which was built from the RTL of commit 86fba5c, before the change above,
+on route-part-10's views. It gave SIGNOFF OPEN with 27 checks passed and
+only static IR open, as a `tool:` row, and recorded its figures with
+`--record` in `runs/signoff.csv`. They are not figures of this commit's
+top. The bench, source and partition figures are of this commit. The
+fresh-clone runs of `.ci/run` at commits 9a7f939 and d9738b0 passed their
+14 steps in 13 minutes each.
 
 Open items, each in `signoff/pending` with its figure:
 
+- The top on this commit's RTL: no layout of it has reached sign-off
+  (see above).
 - Static IR (`tool:` row): the command reads 4.29% and 3.68% against 1.8%
-  at 456.2 mW, but it counts each SRAM macro at its kit model's power plus
-  the requirements' figure (8.6 mW a bank against 3 mW), which the
-  configuration cannot undo; tried again with signoff 1.6d, the same
-  figures. The own check `make ir_spec`, with each macro at the
-  requirements' figure, stands in and passes: 1.73% (VDD) and 1.59% (VSS)
-  at the top against its 1.8% share, and 2.74% and 2.61% over both levels
-  at 1.25 times peak against 3%. `make ir_margin`, which sums the
-  command's own figures, misses (5.93% and 5.22%).
-- Flat timing (`make flat_timing`, route-top-32 with route-part-10,
-  parasitics stitched at the partition pins) reads -4.5 ps of setup at SS
-  on one input path, `fill_valid` to `u_fill_buffer.level[6]`, which
-  sign-off reads at +5.8 ps: the flat session's port budgets follow the
-  mean clock arrival of every register, the partitions' included, which
-  lies later than the top's own. Hold matches the top's own run. The
-  path is a carry chain that `fill_valid` enters at its start, since
-  synthesis merged the RTL's last-stage select into the adder; a trial of
-  the window stage with a 12 ps setup goal found no move on it
-  (`runs/top_backend.rst`, section 27.8).
+  at 456.2 mW on route-top-32, but it counts each SRAM macro at its kit
+  model's power plus the requirements' figure (8.6 mW a bank against
+  3 mW), which the configuration cannot undo. The own check `make
+  ir_spec`, with each macro at the requirements' figure, stands in and
+  passes on route-top-32: 1.73% (VDD) and 1.59% (VSS) at the top against
+  its 1.8% share, and 2.74% and 2.61% over both levels at 1.25 times peak
+  against 3%. `make ir_margin`, which sums the command's own figures,
+  misses (5.93% and 5.22%).
+- Flat timing on route-top-32 read -4.5 ps of setup at SS on `fill_valid`
+  to `u_fill_buffer.level[6]`, which sign-off read at +5.8 ps. That
+  register no longer exists in this commit's RTL. Flat timing of a top on
+  this RTL has not been run.
 - Size: 21,776 placed cells a partition against the planned 25,000; no
   allowed value of `BENES_RANKS` reaches it without added logic.
-- One reset register, `u_dispatch_3.part_rst_n`, drives the `rst_sync_n`
-  input of all four partitions, where the interface and register
-  reference places one beside each partition: the synthesis attribute that
-  keeps the four apart names a module that the flat elaboration does not
-  have (`runs/top_backend.rst`, section 27.9). Timing passes on that input;
-  the fix needs the top rebuilt from synthesis.
 - Four of the 50 mutants that sign-off draws survive, within its bars:
   three leave a partition's root clock gate open (stuck enables in
   `u_dispatch_2` and `u_dispatch_3`, and `gate_off` inverted in the wake
@@ -93,25 +83,23 @@ Each level's flow runs at a pinned thread count (7 for the partition, 8
 for the top; `Makefile`), since the placer's result depends on it. At
 that count the stages up to placement repeat byte for byte from a fresh
 clone, but detailed placement's mirroring after the clock tree does not,
-so a rebuild from a clean checkout gives a database of its own. The last
-whole `make signoff` from a clean checkout is run clean-1 at commit
-7d7ac72 (`runs/clean_rebuild.rst`): its partition gave SIGNOFF PASS again,
-but its top, on an earlier flow and RTL, missed setup and hold. Route-top-32
-itself was built from synthesis in one `make views` run on route-part-10's
-views; a clean rebuild of both levels at this commit has not been run.
+so a rebuild gives a database of its own (route-part-11 mirrored 4,452
+cells against route-part-10's 4,451, as run clean-1 did).
 
 The targets of the requirements are compared with the measured results in the
-following table.
+following table. A row that names route-top-32 gives the top built from the
+RTL of commit 86fba5c, not this commit's.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check of route-top-32, 86fba5c | met |
+| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, `signoff run --only` bench check, 9a7f939 | met |
+| Rate with three FILLs waiting, and lengths 2, 2, 2, 10 | 256 GB/s, one command a cycle | 400 PERMUTEs in 400 cycles, 256.0 GB/s; 256.0 GB/s | bench `test=one_slice`, phases 3 and 4, same | met |
 | Latency, read issue to row output | at most 10 cycles | 10 cycles for every op | bench `test=latency`, same | met |
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, same | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.3 ps; top +5.8 ps (func), +652.6 ps (shift) | sign-off slack, route-part-10 and route-top-32 (c9ed45c) | met |
-| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.6 ps; top +5.2 ps at FF, +14.8 ps at SS, +12.0 ps at TT, both modes | same | met |
-| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.0 ps at SS; top 62.4 ps at SS, 48.2 ps at TT, 44.5 ps at FF on every tree pin (sign-off at the registers' clock pins, TT: 39.1 ps) | `make clockslew` and sign-off clocks, route-part-10 and route-top-32 | met |
-| Clock port skew | 50 ps | partition 19.2 ps; top 37.8 ps at SS, 24.2 ps at FF | sign-off clocks, route-part-10 and route-top-32 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.2 ps; top +5.8 ps (func), +652.6 ps (shift) | sign-off slack, route-part-11 and route-top-32 (c9ed45c) | met |
+| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.0 ps; top +5.2 ps at FF, +14.8 ps at SS, +12.0 ps at TT, both modes | same | met |
+| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.4 ps at SS; top 62.4 ps at SS, 48.2 ps at TT, 44.5 ps at FF on every tree pin (sign-off at the registers' clock pins: partition 29.6 ps, top 39.1 ps at TT) | `make clockslew` and sign-off clocks, route-part-11 and route-top-32 | met |
+| Clock port skew | 50 ps | partition 19.7 ps; top 37.8 ps at SS, 24.2 ps at FF | sign-off clocks, route-part-11 and route-top-32 | met |
 | SLVT share | at most 35% | partition 0.27%, top 0.62%, overall 0.33% | `make slvt_share`, route-part-10 and route-top-32 | met |
 | Partition utilization | 46% placed | 45.90% placed | `make utilization`, route-part-10 | met |
 | Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-32 | met |
@@ -123,7 +111,7 @@ following table.
 | Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-32 | met |
 | Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order`, route-part-10 and route-top-32 | met |
 | Flat timing | setup and hold met across the hierarchy | setup -4.5 ps at SS on one input path; hold +14.8 ps at SS, +5.2 ps at FF | `make flat_timing`, route-part-10 and route-top-32 | missed (own check, listed in `signoff/pending`) |
-| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run`; whole runs of route-part-10 and route-top-32 | met |
+| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run` at d9738b0; whole run of route-part-11 | met |
 
 Timing, power and IR figures rest on typical-only views of the SRAM macros,
 and the top's on the partition's timing views, so they are estimates.
@@ -184,7 +172,7 @@ its SIGNOFF PASS counts as signed off.
 |---|---|
 | `bash .ci/run` | the landing checks (the project's test command) |
 | `make place` | synthesis to placement of both levels, partition first |
-| `make views` | hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, and one resolved SDC per mode, `LEVEL_func.sdc` and `LEVEL_shift.sdc`) |
 | `make clockslew` | clock-path slew at every clock pin of each final layout |
 | `make signoff` | every level to GDS, the sign-off command and the project's own checks |
 | `make scanshift`, `make fourstate` | scan shift and four-state reset simulations |
