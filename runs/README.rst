@@ -603,6 +603,18 @@ The whole sign-off runs that were recorded by the command are in
      - 11,824 core, 45.90% placed
      - partition_backend.rst, section 12
 
+   * - route-top-33
+     - lomond_swz
+     - synthesis to the patch stage on route-part-11's views, from the RTL with the exact command count and the fill level from the pointers (stopped in the patch stage at the session's end)
+     - +12.3 (slew stage)
+     - 0
+     - +4.0 (slew stage, FF)
+     - 0
+     - 2 (slew stage)
+     - \-
+     - \-
+     - top_backend.rst, section 28
+
 2 Own checks on their bad inputs
 ================================
 

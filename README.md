@@ -37,10 +37,15 @@ and 256.0 GB/s). `signoff run --only lock,design,bench,coverage,mutants`
 passes at both levels on these sources.
 
 Run route-top-33 builds this commit's top from synthesis on route-part-11's
-views (`runs/top_backend.rst`, section 28). After its ECO and window stages
-it read setup +13.6 ps at SS and hold +10.4 ps at SS and +3.7 ps at FF on
-the flow's own extraction. Its sign-off had not been run when these
-figures were written.
+views (`runs/top_backend.rst`, section 28). It read setup +12.3 ps at SS,
+and hold +10.3 ps at SS and +4.0 ps at FF, after its slew stage, on the
+flow's own extraction. The session ended during its patch stage, which was
+mending the 2 metal spacing markers left by the slew repeaters' route, so
+route-top-33 has no final database, views or sign-off run yet. Its build
+folder is kept outside the repository. The next step is `make views
+LEVEL=lomond_swz`, which resumes at the patch stage where the folder
+survives, then `make signoff_lomond_swz` with `--record`, flat timing and
+the own checks.
 
 The layout figures of the top in the table below come from route-top-32,
 which was built from the RTL of commit 86fba5c, before the change above,
