@@ -53,7 +53,7 @@ on route-part-10's views. It gave SIGNOFF OPEN with 27 checks passed and
 only static IR open, as a `tool:` row, and recorded its figures with
 `--record` in `runs/signoff.csv`. They are not figures of this commit's
 top. The bench, source and partition figures are of this commit. The
-fresh-clone runs of `.ci/run` at commits 9a7f939 and d9738b0 passed their
+fresh-clone runs of `.ci/run` at commits 9a7f939, d9738b0 and 2156e73 passed their
 14 steps in 13 minutes each.
 
 Open items, each in `signoff/pending` with its figure:
