@@ -74,6 +74,7 @@ WINDOW_lomond_swz := 1
 # takes what that route moved.
 ifeq ($(WINDOW_$(LEVEL)),1)
 PATCH_FROM := 8_slew
+PATCH_TO := 8_patch_1
 window: eco
 	@$(STAGE) window $(OUT)/8_window.odb \
 	  "flow/common/window.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
@@ -99,18 +100,27 @@ slew: window
 	  env SLEW_FROM=8_window_2 $(OPENROAD) flow/common/slew.tcl
 else
 PATCH_FROM := 8_eco
+PATCH_TO := 8_patch
 window: eco
 slew: window
 endif
 
 # The nets at the last route's markers are routed again; with none, the
-# database passes through.
+# database passes through. At the top a second pass reads the first one's
+# database and takes the markers that it leaves, if any.
 patch: slew
-	@$(STAGE) patch $(OUT)/8_patch.odb \
+	@$(STAGE) patch $(OUT)/$(PATCH_TO).odb \
 	  "flow/common/patch.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
 	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/$(PATCH_FROM).odb \
 	   $(OUT)/reports/$(patsubst 8_%,%,$(PATCH_FROM))_drc.rpt $(BLOCK_VIEWS)" \
-	  env PATCH_FROM=$(PATCH_FROM) $(OPENROAD) flow/common/patch.tcl
+	  env PATCH_FROM=$(PATCH_FROM) PATCH_TO=$(PATCH_TO) $(OPENROAD) flow/common/patch.tcl
+ifeq ($(PATCH_TO),8_patch_1)
+	@$(STAGE) patch_2 $(OUT)/8_patch.odb \
+	  "flow/common/patch.tcl $(HOOKS)/route.tcl $(BACKEND_TCL) \
+	   flow/common/backend_route.tcl $(SDC_FILES) $(OUT)/8_patch_1.odb \
+	   $(OUT)/reports/patch_1_drc.rpt $(BLOCK_VIEWS)" \
+	  env PATCH_FROM=8_patch_1 PATCH_TO=8_patch $(OPENROAD) flow/common/patch.tcl
+endif
 
 # The kit's SRAM models have no layout, so their cells stay empty.
 final: patch

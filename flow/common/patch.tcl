@@ -18,6 +18,10 @@ set ::clock_tree_built 1
 # The stage before: 8_eco, or 8_slew (the slew repeaters after the window
 # stage) where the level runs that stage
 set from $::env(PATCH_FROM)
+# The database it writes: 8_patch, or 8_patch_1 where a second pass
+# follows (the top, mk/backend.mk)
+set to [expr {[info exists ::env(PATCH_TO)] ? $::env(PATCH_TO) : "8_patch"}]
+set to_stem [string range $to 2 end]
 open_stage $from
 
 # The level sets top_signal_layer, layer_adjustments and route_iterations,
@@ -73,6 +77,19 @@ proc report_markers {report} {
 # of the edge along its whole length, which is taken away before the
 # database is saved.
 set patch_keepout 0.3
+# On a layer whose preferred direction crosses the edge, the band is
+# different. In route-top-33 the markers were V2 vias on the M2 track at
+# u_part_0's north edge (y = 466.56 um), whose M3 enclosure came 17 nm from
+# the partition's M3 obstruction, which stops 31 nm inside the outline.
+# A band there on both sides of the edge blocks every M3 wire that ends
+# within it: along the whole edge it took the first pass of the reroute
+# from 0 to 93 markers (the fourth pass, 30 minutes in, still had 73), and
+# 16 um of it to 321. Spans of 1 and 3 um about each marker took the 2
+# markers to 1 and left that one, each time with the via moved just beyond
+# the keep-out. So on such a layer the keep-out lies inside the outline
+# only, patch_keepout um deep along the whole edge: it fills the gap
+# between the edge and the obstruction, and only shapes closer to the edge
+# than the layer's spacing meet it.
 
 proc macro_keepouts {markers} {
   global block dbu patch_keepout
@@ -104,18 +121,32 @@ proc macro_keepouts {markers} {
       [list [expr {abs($cy - [$bbox yMin])}] y [$bbox yMin]] \
       [list [expr {abs($cy - [$bbox yMax])}] y [$bbox yMax]]]
     lassign [lindex [lsort -real -index 0 $edges] 0] distance axis at
+    # An upright edge (axis x) runs along a VERTICAL layer.
+    set along [expr {($axis eq "x") == ([$tech_layer getDirection] eq "VERTICAL")}]
     set key "[$macro getName] $layer $axis $at"
     if {[dict exists $done $key]} {
       continue
     }
     dict set done $key 1
-    if {$axis eq "x"} {
-      set box [list [expr {$at - $grow}] [$bbox yMin] [expr {$at + $grow}] [$bbox yMax]]
+    set low  [expr {$axis eq "x" ? [$bbox xMin] : [$bbox yMin]}]
+    if {$along} {
+      set from [expr {$at - $grow}]
+      set to   [expr {$at + $grow}]
+    } elseif {$at == $low} {
+      set from $at
+      set to   [expr {$at + $grow}]
     } else {
-      set box [list [$bbox xMin] [expr {$at - $grow}] [$bbox xMax] [expr {$at + $grow}]]
+      set from [expr {$at - $grow}]
+      set to   $at
     }
-    utl::info FLW 148 [format "Keep-out on %s along the %s edge of %s at %.3f um." \
-      $layer [expr {$axis eq "x" ? "upright" : "level"}] [$macro getName] [expr {double($at) / $dbu}]]
+    if {$axis eq "x"} {
+      set box [list $from [$bbox yMin] $to [$bbox yMax]]
+    } else {
+      set box [list [$bbox xMin] $from [$bbox xMax] $to]
+    }
+    utl::info FLW 148 [format "Keep-out on %s along the %s edge of %s at %.3f um, %s." \
+      $layer [expr {$axis eq "x" ? "upright" : "level"}] [$macro getName] [expr {double($at) / $dbu}] \
+      [expr {$along ? "on both sides" : "inside the outline"}]]
     lappend keepouts [odb::dbObstruction_create $block $tech_layer {*}$box]
   }
   return $keepouts
@@ -167,7 +198,8 @@ set report  $level_dir/reports/[string range $from 2 end]_drc.rpt
 set markers [report_markers $report]
 utl::info FLW 142 "The route of $from left [llength $markers] markers."
 
-save_stage 8_patch
+save_stage $to
+set kept_report $report
 set best    [llength $markers]
 set current 1
 
@@ -191,14 +223,15 @@ if {[llength $markers]} {
     }
     set keepouts [macro_keepouts $markers]
     utl::info FLW 147 "Patch round $round: [llength $keepouts] keep-outs beside macros."
-    set report $level_dir/reports/patch_drc_$round.rpt
+    set report $level_dir/reports/${to_stem}_drc_$round.rpt
     route_details $report
     remove_blockages $keepouts
     set markers [report_markers $report]
     utl::info FLW 145 "Patch round $round left [llength $markers] markers."
     if {[llength $markers] < $best} {
       remove_blockages $edge_blockages
-      save_stage 8_patch
+      save_stage $to
+      set kept_report $report
       set edge_blockages [block_macro_edges $macro_names]
       set best [llength $markers]
       set current 1
@@ -208,6 +241,14 @@ if {[llength $markers]} {
     }
   }
   remove_blockages $edge_blockages
+}
+
+# The markers of the database as saved, for a pass that follows
+if {[file exists $kept_report]} {
+  file copy -force $kept_report $level_dir/reports/${to_stem}_drc.rpt
+} else {
+  set stream [open $level_dir/reports/${to_stem}_drc.rpt w]
+  close $stream
 }
 
 if {$best} {
@@ -224,5 +265,5 @@ if {$current} {
     [illegal_placement] \
     [unconnected_supplies]]
 } else {
-  utl::info FLW 146 "The last round was not kept; 8_patch is the database of $from."
+  utl::info FLW 146 "The last round was not kept; $to is the database of $from."
 }
