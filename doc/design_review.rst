@@ -218,4 +218,4 @@ The findings are listed in the following table.
        7 cycles of waiting.
      - ``test=apb``, ``test=peak``, ``test=latency``, sign-off timing of
        the routed top
-     - passes (route-top-32)
+     - passes (route-top-33)

@@ -798,7 +798,7 @@ top routes signals up to M7. M8 and M9 carry power only.
 
 Peak load is back-to-back STRIDE permutations of random data in all four
 partitions, with fill at full rate. Its power on the final netlists of run
-route-top-32, with each macro at the requirements' figure, is given in the
+route-top-33, with each macro at the requirements' figure, is given in the
 following table. The standard cells are measured at TT with the activity of
 the testbench's peak run (``make idle_power``). The figure rests on
 typical-only SRAM views and is an estimate in that sense.
@@ -823,7 +823,7 @@ typical-only SRAM views and is an estimate in that sense.
      - 2 mW
      - 16 mW
    * - standard cells
-     - 120,320
+     - 120,363
      -
      - 110.0 mW
    * - block

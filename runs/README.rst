@@ -605,14 +605,14 @@ The whole sign-off runs that were recorded by the command are in
 
    * - route-top-33
      - lomond_swz
-     - synthesis to the patch stage on route-part-11's views, from the RTL with the exact command count and the fill level from the pointers (stopped in the patch stage at the session's end)
-     - +12.3 (slew stage)
+     - synthesis to GDS and views on route-part-11's views, from the RTL with the exact command count and the fill level from the pointers; patch with the keep-out inside the outline; SIGNOFF OPEN (ir, tool: row), flat timing met
+     - +13.1 (sign-off)
      - 0
-     - +4.0 (slew stage, FF)
+     - +4.0 (sign-off, FF)
      - 0
-     - 2 (slew stage)
-     - \-
-     - \-
+     - 0
+     - 10,365 (20,243 with taps)
+     - 2,878.9 cells
      - top_backend.rst, section 28
 
 2 Own checks on their bad inputs

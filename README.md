@@ -9,80 +9,83 @@ Benes network), 256 GB/s at 1.0 GHz. The top (`lomond_swz`) holds the fill
 port and 64-line fill buffer, the 512-entry descriptor store, the sequencer
 and an APB3 port. The implementation is ASAP7, with 42 SRAM macros.
 
-![swz_part routed](doc/images/swz_part_routed.png)
+![lomond_swz routed](doc/images/lomond_swz_routed.png)
 
-The routed partition of run `route-part-10`, drawn by `scripts/layout_png.py`
-from its final DEF; the routed top of run `route-top-32` is
-`doc/images/lomond_swz_routed.png`. Both pictures are generated files, made
-by the final stage (`make final`).
+The routed top of run `route-top-33`: four copies of `swz_part` on the
+east, the top's logic and SRAM macros on the west and north. The picture of
+the routed partition (run `route-part-11`) is
+`doc/images/swz_part_routed.png`. Both are generated files,
+drawn by `scripts/layout_png.py` from the final DEF in the final stage
+(`make final`).
 
 ## Status
 
-The partition `swz_part` is **signed off**: run `route-part-11`, rebuilt
-from synthesis on a new machine, gives SIGNOFF PASS with 27 checks on the
-sources of this commit (setup +67.2 ps, hold +9.0 ps, port skew 19.7 ps,
-IR 0.457% and 0.500%; `runs/partition_backend.rst`, section 12). The block
-as a whole is **not signed off**.
+The figures below come from the sources of commit f030d05; the commits
+after it change only records and documents.
 
-The RTL of commit 9a7f939 changes the top in two places. The sequencer's
-`cmd_ready` counts each accepted command by its own type and mask, where
-it counted every command as a PERMUTE to every partition and as a FILL,
-which halved the rate with three FILLs waiting for their lines. The fill
-buffer's level is the pointers' difference, so that `fill_valid` reaches
-only two registers. Synthesis now also keeps one reset register beside
-each partition. The bench's `test=one_slice` run holds two phases that
-fail on the old RTL (400 PERMUTEs in 802 cycles at 128 GB/s, and 241 GB/s
-for lengths 2, 2, 2, 10) and pass on this one (400 in 400 at 256.0 GB/s,
-and 256.0 GB/s). `signoff run --only lock,design,bench,coverage,mutants`
-passes at both levels on these sources.
+The partition `swz_part` is **signed off**: run `route-part-11` gives
+SIGNOFF PASS with 27 checks (setup +67.2 ps, hold +9.0 ps, port skew
+19.7 ps, IR 0.457% and 0.500%; `runs/partition_backend.rst`, section 12).
+Its patch stage, rerun on the patch script of f030d05, wrote its database
+byte for byte as before, so the final database, views and GDS are the
+ones signed off.
 
-Run route-top-33 builds this commit's top from synthesis on route-part-11's
-views (`runs/top_backend.rst`, section 28). It read setup +12.3 ps at SS,
-and hold +10.3 ps at SS and +4.0 ps at FF, after its slew stage, on the
-flow's own extraction. The session ended during its patch stage, which was
-mending the 2 metal spacing markers left by the slew repeaters' route, so
-route-top-33 has no final database, views or sign-off run yet. Its build
-folder is kept outside the repository. The next step is `make views
-LEVEL=lomond_swz`, which resumes at the patch stage where the folder
-survives, then `make signoff_lomond_swz` with `--record`, flat timing and
-the own checks.
+The top `lomond_swz` (run `route-top-33`, on route-part-11's views)
+passes every sign-off check but one: SIGNOFF OPEN with 27 checks passed
+and static IR open on a `tool:` row (below), recorded with `--record` in
+`runs/signoff.csv`. Setup +13.1 ps at SS, hold +4.0 ps at FF and +10.3
+ps at SS, in both modes. Flat timing across the hierarchy passes (setup
++5.7 ps, hold +4.0 ps), and so does every own check but `ir_margin`,
+which sums the command's IR figures. Records: `runs/top_backend.rst`,
+section 28. The block as a whole is therefore **not signed off**: only the
+IR item, which the command cannot judge at the requirements' macro power,
+stands between it and SIGNOFF PASS.
 
-The layout figures of the top in the table below come from route-top-32,
-which was built from the RTL of commit 86fba5c, before the change above,
-on route-part-10's views. It gave SIGNOFF OPEN with 27 checks passed and
-only static IR open, as a `tool:` row, and recorded its figures with
-`--record` in `runs/signoff.csv`. They are not figures of this commit's
-top. The bench, source and partition figures are of this commit. The
-fresh-clone runs of `.ci/run` at commits 9a7f939, d9738b0 and 2156e73 passed their
-14 steps in 13 minutes each.
+The RTL of commit 9a7f939 counts each accepted command by its own type
+and mask in the sequencer's `cmd_ready`, where it counted every command as
+a PERMUTE to every partition and as a FILL (half rate with three FILLs
+waiting for their lines), and takes the fill buffer's level from its
+pointers. The bench's `test=one_slice` run holds two phases that fail on
+the old RTL (400 PERMUTEs in 802 cycles at 128 GB/s, and 241 GB/s for
+lengths 2, 2, 2, 10) and pass on this one (400 in 400 at 256.0 GB/s, and
+256.0 GB/s). Each level hands over one resolved SDC per mode
+(`LEVEL_func.sdc`, `LEVEL_shift.sdc`), which refers to no other file.
+
+The fresh-clone runs of `.ci/run` at commits 9a7f939, d9738b0 and 2156e73
+passed their 14 steps in 13 minutes each.
 
 Open items, each in `signoff/pending` with its figure:
 
-- The top on this commit's RTL: no layout of it has reached sign-off
-  (see above).
-- Static IR (`tool:` row): the command reads 4.29% and 3.68% against 1.8%
-  at 456.2 mW on route-top-32, but it counts each SRAM macro at its kit
+- Static IR (`tool:` row): the command reads 4.30% and 3.68% against 1.8%
+  at 456.2 mW on route-top-33, but it counts each SRAM macro at its kit
   model's power plus the requirements' figure (8.6 mW a bank against
   3 mW), which the configuration cannot undo. The own check `make
   ir_spec`, with each macro at the requirements' figure, stands in and
-  passes on route-top-32: 1.73% (VDD) and 1.59% (VSS) at the top against
+  passes on route-top-33: 1.73% (VDD) and 1.59% (VSS) at the top against
   its 1.8% share, and 2.74% and 2.61% over both levels at 1.25 times peak
   against 3%. `make ir_margin`, which sums the command's own figures,
-  misses (5.93% and 5.22%).
-- Flat timing on route-top-32 read -4.5 ps of setup at SS on `fill_valid`
-  to `u_fill_buffer.level[6]`, which sign-off read at +5.8 ps. That
-  register no longer exists in this commit's RTL. Flat timing of a top on
-  this RTL has not been run.
+  misses (5.95% and 5.22%).
 - Size: 21,776 placed cells a partition against the planned 25,000; no
   allowed value of `BENES_RANKS` reaches it without added logic.
 - Four of the 50 mutants that sign-off draws survive, within its bars:
-  three leave a partition's root clock gate open (stuck enables in
-  `u_dispatch_2` and `u_dispatch_3`, and `gate_off` inverted in the wake
-  term), which changes no port while the bench may not look inside the
-  design, and one loads the APB holding register in every cycle but the
-  first of an access, which the APB rule that `apb_pwdata` holds still
-  through the access makes invisible. They are weaknesses of the bench,
-  not yet answered by a better test.
+  three leave a partition's root clock gate open (`u_dispatch_3`'s reset
+  term stuck in its gate enable, `u_dispatch_2`'s gate enable stuck at 1,
+  and `gate_off` inverted in the wake term), which changes no port while
+  the bench may not look inside the design, and one loads the APB holding
+  register in every cycle but the first of an access, which the APB rule
+  that `apb_pwdata` holds still through the access makes invisible. They
+  are weaknesses of the bench, not yet answered by a better test.
+
+Margins that are thin but met on route-top-33: the top's clock-path slew
+reaches 79.5 ps at SS on one wire repeater against the SDC's 80 ps, port
+skew is 46.0 ps against 50 ps, and hold at FF is +4.0 ps (flat timing
+reads the same).
+
+Scripts in the tree that the current layouts do not run:
+`flow/common/eco_none.tcl`, which takes a routed database on unrepaired,
+was the top's ECO stage up to commit 70c1683 (route-top-1 and
+route-top-2), and `make final ECO_lomond_swz=eco_none` still selects it.
+No other ECO script or metal patch of an earlier layout is kept.
 
 Each level's flow runs at a pinned thread count (7 for the partition, 8
 for the top; `Makefile`), since the placer's result depends on it. At
@@ -92,31 +95,30 @@ so a rebuild gives a database of its own (route-part-11 mirrored 4,452
 cells against route-part-10's 4,451, as run clean-1 did).
 
 The targets of the requirements are compared with the measured results in the
-following table. A row that names route-top-32 gives the top built from the
-RTL of commit 86fba5c, not this commit's.
+following table.
 
 | Target | Requirement | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, `signoff run --only` bench check, 9a7f939 | met |
+| Throughput | 256 GB/s | 256.0 GB/s | bench `test=peak`, sign-off bench check of route-top-33, f030d05 | met |
 | Rate with three FILLs waiting, and lengths 2, 2, 2, 10 | 256 GB/s, one command a cycle | 400 PERMUTEs in 400 cycles, 256.0 GB/s; 256.0 GB/s | bench `test=one_slice`, phases 3 and 4, same | met |
 | Latency, read issue to row output | at most 10 cycles | 10 cycles for every op | bench `test=latency`, same | met |
 | One-slice descriptors | rate stated by the specification | 64.0 GB/s, as stated | bench `test=one_slice`, same | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.2 ps; top +5.8 ps (func), +652.6 ps (shift) | sign-off slack, route-part-11 and route-top-32 (c9ed45c) | met |
-| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.0 ps; top +5.2 ps at FF, +14.8 ps at SS, +12.0 ps at TT, both modes | same | met |
-| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.4 ps at SS; top 62.4 ps at SS, 48.2 ps at TT, 44.5 ps at FF on every tree pin (sign-off at the registers' clock pins: partition 29.6 ps, top 39.1 ps at TT) | `make clockslew` and sign-off clocks, route-part-11 and route-top-32 | met |
-| Clock port skew | 50 ps | partition 19.7 ps; top 37.8 ps at SS, 24.2 ps at FF | sign-off clocks, route-part-11 and route-top-32 | met |
-| SLVT share | at most 35% | partition 0.27%, top 0.62%, overall 0.33% | `make slvt_share`, route-part-10 and route-top-32 | met |
-| Partition utilization | 46% placed | 45.90% placed | `make utilization`, route-part-10 | met |
-| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-32 | met |
-| Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | top floorplan, ffe04c6 | met |
-| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized and 21,776 placed a partition, 8,676 synthesized at the top; routed, with tree, scan and repair cells, 25,026 a partition and 120,320 in the block | sign-off figures and `make slvt_share`, route-part-10 and route-top-32 | short as placed (listed in `signoff/pending`), no logic added |
-| Static IR at 1.25 x peak | at most 3% per rail | at the requirements' macro power: partition 0.457% VDD, 0.500% VSS (its 0.6% share met), top 1.73% VDD and 1.59% VSS (its 1.8% share met), summed at 1.25 x peak 2.74% and 2.61%; the command's ir, at 456.2 mW with each macro counted twice: top 4.29% and 3.68%, summed with the partition's 5.93% and 5.22% | `make ir_spec`, sign-off ir and `make ir_margin`, route-part-10 and route-top-32 | met by the stand-in check; the command's item open (`tool:` row) |
-| Idle standard-cell power | at most 15% of full load | 5.07% (5.58 mW idle, 110.0 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-10 and route-top-32 | met |
-| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,334 flops, all shift on the final netlists | `make scanshift`, route-part-10 and route-top-32 | met |
-| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-32 | met |
-| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order`, route-part-10 and route-top-32 | met |
-| Flat timing | setup and hold met across the hierarchy | setup -4.5 ps at SS on one input path; hold +14.8 ps at SS, +5.2 ps at FF | `make flat_timing`, route-part-10 and route-top-32 | missed (own check, listed in `signoff/pending`) |
-| Sign-off on the sources | lock, design, bench, coverage, mutants | pass at both levels | `signoff run --only` in `.ci/run` at d9738b0; whole run of route-part-11 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | WNS >= 0 | partition +67.2 ps; top +13.1 ps (func), +641.8 ps (shift) | sign-off slack, route-part-11 and route-top-33 | met |
+| Hold at FF and SS, 8 ps | WNS >= 0 | partition +9.0 ps; top +4.0 ps at FF, +10.3 ps at SS, +9.3 ps at TT, both modes | same | met |
+| Clock-path slew | at most 80 ps (SDC); sign-off 60 ps at TT | partition 52.4 ps at SS; top 79.5 ps at SS, 57.5 ps at TT, 47.8 ps at FF on every tree pin (sign-off at the registers' clock pins: partition 29.6 ps, top 35.4 ps at TT) | `make clockslew` and sign-off clocks, route-part-11 and route-top-33 | met |
+| Clock port skew | 50 ps | partition 19.7 ps; top 46.0 ps | sign-off clocks, route-part-11 and route-top-33 | met |
+| SLVT share | at most 35% | partition 0.27%, top 0.61%, overall 0.33% | `make slvt_share`, route-part-11 and route-top-33 | met |
+| Partition utilization | 46% placed | 45.90% placed | `make utilization`, route-part-11 | met |
+| Channels between partitions | at most 12 um | 10.80 um | `make utilization`, route-top-33 | met |
+| Outline | rectangle about 3:1 | 152.928 x 507.060 um, 77,543.7 um2, 3.32:1 | sign-off die figures, route-top-33 | met |
+| Size | about 112,000 cells, 25,000 a partition | 21,751 synthesized and 21,776 placed a partition, 8,674 synthesized at the top; routed, with tree, scan and repair cells, 25,030 a partition and 120,363 in the block | sign-off figures and `make slvt_share`, route-part-11 and route-top-33 | short as placed (listed in `signoff/pending`), no logic added |
+| Static IR at 1.25 x peak | at most 3% per rail | at the requirements' macro power: partition 0.457% VDD, 0.500% VSS (its 0.6% share met), top 1.73% VDD and 1.59% VSS (its 1.8% share met), summed at 1.25 x peak 2.74% and 2.61%; the command's ir, at 456.2 mW with each macro counted twice: top 4.30% and 3.68%, summed with the partition's 5.95% and 5.22% | `make ir_spec`, sign-off ir and `make ir_margin`, route-part-11 and route-top-33 | met by the stand-in check; the command's item open (`tool:` row) |
+| Idle standard-cell power | at most 15% of full load | 5.03% (5.53 mW idle, 110.0 mW peak, standard cells) | `make idle_power` on the final netlists of route-part-11 and route-top-33 | met |
+| Scan | full scan, chains per domain | partition 8 chains of 4,420 flops; block 37 chains of 21,330 flops, all shift on the final netlists | `make scanshift`, route-part-11 and route-top-33 | met |
+| Bumps | map of 30 bumps fed by the grid | 30 bumps, 0 unfed, each pad fed along its length | `make bumps`, route-top-33 | met |
+| Pins | sides and row order as planned | 0 misplaced at both levels | `make pins_order`, route-part-11 and route-top-33 | met |
+| Flat timing | setup and hold met across the hierarchy | setup +5.7 ps at SS (func), +641.8 ps (shift); hold +10.3 ps at SS, +4.0 ps at FF | `make flat_timing`, route-part-11 and route-top-33 | met |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (27 checks); top OPEN, 27 passed, ir open (`tool:` row) | whole runs of route-part-11 and route-top-33 | partition met; top open on IR only |
 
 Timing, power and IR figures rest on typical-only views of the SRAM macros,
 and the top's on the partition's timing views, so they are estimates.
