@@ -152,6 +152,16 @@ throughput is unchanged. One-slice PERMUTEs that name all four partitions
 are taken at five in every six cycles, a pattern that the specification
 does not promise at full rate, and the unit bench checks that figure.
 
+A third change, in commit 9a7f939, counts each accepted command by its
+own type and mask in the sequencer's `cmd_ready`, and takes the fill
+buffer's level from its pointers. Its reason is a failing test: with
+three FILLs waiting for their lines, 400 PERMUTEs took 802 cycles (128
+GB/s), and descriptor lengths 2, 2, 2, 10 gave 241 GB/s, against 256 GB/s
+that the interface reference promises; both phases of the bench's
+`test=one_slice` run now pass at 256.0 GB/s. The level from the pointers
+also takes `fill_valid` off the carry chain that flat timing of
+route-top-32 missed by 4.5 ps. Latency stays at 10 cycles.
+
 ## Layout of the repository
 
 | Folder | Contents |
