@@ -52,7 +52,8 @@ lengths 2, 2, 2, 10) and pass on this one (400 in 400 at 256.0 GB/s, and
 (`LEVEL_func.sdc`, `LEVEL_shift.sdc`), which refers to no other file.
 
 The fresh-clone runs of `.ci/run` at commits 9a7f939, d9738b0 and 2156e73
-passed their 14 steps in 13 minutes each.
+passed their 14 steps in 13 minutes each, and at e815ae9 (this status's
+records) in 12 minutes.
 
 Open items, each in `signoff/pending` with its figure:
 
