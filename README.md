@@ -41,19 +41,8 @@ section 28. The block as a whole is therefore **not signed off**: only the
 IR item, which the command cannot judge at the requirements' macro power,
 stands between it and SIGNOFF PASS.
 
-The RTL of commit 9a7f939 counts each accepted command by its own type
-and mask in the sequencer's `cmd_ready`, where it counted every command as
-a PERMUTE to every partition and as a FILL (half rate with three FILLs
-waiting for their lines), and takes the fill buffer's level from its
-pointers. The bench's `test=one_slice` run holds two phases that fail on
-the old RTL (400 PERMUTEs in 802 cycles at 128 GB/s, and 241 GB/s for
-lengths 2, 2, 2, 10) and pass on this one (400 in 400 at 256.0 GB/s, and
-256.0 GB/s). Each level hands over one resolved SDC per mode
-(`LEVEL_func.sdc`, `LEVEL_shift.sdc`), which refers to no other file.
-
-The fresh-clone runs of `.ci/run` at commits 9a7f939, d9738b0 and 2156e73
-passed their 14 steps in 13 minutes each, and at e815ae9 (this status's
-records) in 12 minutes.
+A fresh clone at commit e815ae9 (these sources with this status's records)
+passed the 14 steps of `.ci/run` in 12 minutes.
 
 Open items, each in `signoff/pending` with its figure:
 
@@ -154,14 +143,9 @@ are taken at five in every six cycles, a pattern that the specification
 does not promise at full rate, and the unit bench checks that figure.
 
 A third change, in commit 9a7f939, counts each accepted command by its
-own type and mask in the sequencer's `cmd_ready`, and takes the fill
-buffer's level from its pointers. Its reason is a failing test: with
-three FILLs waiting for their lines, 400 PERMUTEs took 802 cycles (128
-GB/s), and descriptor lengths 2, 2, 2, 10 gave 241 GB/s, against 256 GB/s
-that the interface reference promises; both phases of the bench's
-`test=one_slice` run now pass at 256.0 GB/s. The level from the pointers
-also takes `fill_valid` off the carry chain that flat timing of
-route-top-32 missed by 4.5 ps. Latency stays at 10 cycles.
+own type and mask in `cmd_ready`, and takes the fill buffer's level from
+its pointers (reason: `runs/top_backend.rst`, section 28.1). Latency
+stays at 10 cycles.
 
 ## Layout of the repository
 
